@@ -158,7 +158,7 @@ A miss stream of one load per line reaches these figures. A unit-stride miss str
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each enters a ``vc_reset_sync`` of two non-scan flops with asynchronous clear. The synchronizer asserts as soon as its pin falls and releases at the second rising edge of its clock after the pin rises. Its output gates every ready and valid output of its domain, so no port completes a transfer at an edge at which its domain's reset pin is low. All other flops reset synchronously from the synchronizer output, because no ASAP7 scan flop has an asynchronous reset. In test mode both synchronizer outputs are held inactive.
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each enters a ``vc_reset_sync`` of two non-scan flops with asynchronous clear. The synchronizer asserts as soon as its pin falls and releases at the second rising edge of its clock after the pin rises. Its output gates every ready and valid output of its domain, so no port completes a transfer at an edge at which its domain's reset pin is low. All other flops reset synchronously, because no ASAP7 scan flop has an asynchronous reset. They take their reset from a third flop of the synchronizer (``stage2_bulk``), which has the same input and clear as the second stage and so always equals it. The copy keeps the port gates and the ring's view of the core reset off the buffer tree of about 22,000 synchronous resets, which put the gates 14 buffers deep in the first flow placement. In test mode both synchronizer outputs are held inactive.
 
 A core reset alone clears every core register and invalidates the tags in a 32-cycle walk, one set of every bank a cycle. No request or fill is accepted until the walk ends. The network stop and the memory side are reset with the core, so no response, fill or memory request survives it. In the third cycle of the walk, once the core's request synchronizer has sampled twice, the core copies the ring's held configuration and loads its last-seen request from the synchronized request. A ring read of a counter never waits on the core, and while the core is in reset it returns the last snapshot, marked stale.
 
@@ -207,7 +207,7 @@ Power grid
 
 The standard-cell rails run on M1 and M2 at the row pitch. Power straps run north-south on M9, 1.6 um wide at an 8 um pitch, and east-west on M8 over the rails. A single-cut via stack joins the M2 rails to M9 at every crossing. The SRAMs' M4 supply bars and the sensor's M6 bars are joined to M9 by via stacks at a cut pitch of 0.114 um. The sensor has its own M8 pair over its supply bars.
 
-The supply is fed at modeled bumps. Each rail has its own lattice of 50 um, and the two lattices are offset by half a pitch in both directions, so a VDD and a VSS site stand 35 um apart. Each bump is modeled as points on the M9 straps under a 16 um pad, three along each strap. The lattices are anchored on the sensor, which sits midway between one VDD and one VSS site. The bump script writes the points (18 VDD sites with 99 points for the first floorplan) into the ``[power]`` table of the sign-off configuration.
+The supply is fed at modeled bumps. Each rail has its own lattice of 50 um, and the two lattices are offset by half a pitch in both directions, so a VDD and a VSS site stand 35 um apart. Each bump is modeled as points on the M9 straps under a 16 um pad, three along each strap. The lattices are anchored on the sensor, which sits midway between one VDD and one VSS site. The bump script writes the points into the ``[power]`` table of the sign-off configuration. A pad that overhangs the core edge keeps the points that land on the core's straps, so the floorplan of runs 04 has 24 VDD sites with 110 points and 24 VSS sites with 121 points.
 
 The load is 16 x 1.8 mW + 8 x 0.6 mW = 33.6 mW in the SRAMs and 0.21 mW in the sensor, plus the logic's power from the workload simulation. The static drop must stay within 3% on each rail, and within 1% at the sensor's supply pins.
 

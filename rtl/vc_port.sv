@@ -5,6 +5,7 @@ module vc_port
 ) (
   input  logic       clk,
   input  logic       reset_n,
+  input  logic       gate_n,
   input  logic       test_enable,
   input  logic       accept_enable,
 
@@ -64,7 +65,7 @@ module vc_port
   logic       skid_head_clk;
   logic       skid_tail_clk;
 
-  assign req_ready = reset_n && accept_enable && skid_count != 2'd2;
+  assign req_ready = gate_n && accept_enable && skid_count != 2'd2;
   assign accept = req_valid && req_ready;
   assign req_bank = bank_of(line_of(req_payload.address));
   assign skid_pop = head_grant && !head_replay;
@@ -220,7 +221,7 @@ module vc_port
     end
   end
 
-  assign rsp_valid = rsp_held && reset_n;
+  assign rsp_valid = rsp_held && gate_n;
   assign rsp_payload = rsp_head;
 
   // response buffer queue

@@ -1,6 +1,7 @@
 module vc_ring_node (
   input  logic            ring_clk,
   input  logic            ring_reset_n,
+  input  logic            ring_gate_n,
   input  logic            test_enable,
 
   input  logic            ring_in_valid,
@@ -227,6 +228,6 @@ module vc_ring_node (
     ring_out_payload <= packet_out;
   end
 
-  assign ring_out_valid = out_valid && ring_reset_n;
+  assign ring_out_valid = out_valid && ring_gate_n;
 
 endmodule

@@ -61,21 +61,25 @@ module vc_slice #(
 
   // resets
   logic core_reset_n;
+  logic core_gate_n;
   logic ring_reset_n;
+  logic ring_gate_n;
   logic reset;
 
   vc_reset_sync u_core_reset_sync (
     .clk       (clk),
     .pin_n     (rst_n),
     .test_mode (test_mode),
-    .reset_n   (core_reset_n)
+    .reset_n   (core_reset_n),
+    .gate_n    (core_gate_n)
   );
 
   vc_reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
     .pin_n     (ring_rst_n),
     .test_mode (test_mode),
-    .reset_n   (ring_reset_n)
+    .reset_n   (ring_reset_n),
+    .gate_n    (ring_gate_n)
   );
 
   assign reset = !core_reset_n;
@@ -148,6 +152,7 @@ module vc_slice #(
     ) u_port (
       .clk                 (clk),
       .reset_n             (core_reset_n),
+      .gate_n              (core_gate_n),
       .test_enable         (scan_en),
       .accept_enable       (!walk_active),
       .req_valid           (req_valid[p]),
@@ -564,9 +569,9 @@ module vc_slice #(
   );
 
   // the memory side stops at once when rst_n falls
-  assign mreq_valid = mhu_mreq_valid && core_reset_n;
+  assign mreq_valid = mhu_mreq_valid && core_gate_n;
   assign mreq_payload = mhu_mreq_payload;
-  assign fill_ready = mhu_fill_ready && core_reset_n;
+  assign fill_ready = mhu_fill_ready && core_gate_n;
 
   // event counters
   logic             snapshot_request;
@@ -600,6 +605,7 @@ module vc_slice #(
   vc_ring_node u_ring_node (
     .ring_clk         (ring_clk),
     .ring_reset_n     (ring_reset_n),
+    .ring_gate_n      (ring_gate_n),
     .test_enable      (scan_en),
     .ring_in_valid    (ring_in_valid),
     .ring_in_payload  (ring_in_payload),
@@ -611,7 +617,7 @@ module vc_slice #(
     .sensor_alert     (sensor_alert),
     .config_held      (config_held),
     .config_request   (config_request),
-    .core_reset_n     (core_reset_n),
+    .core_reset_n     (core_gate_n),
     .snapshot_request (snapshot_request),
     .snapshot_ack     (snapshot_ack),
     .snapshot         (snapshot)

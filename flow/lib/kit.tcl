@@ -30,7 +30,7 @@ proc cell_lef {vts} {
   return $files
 }
 
-# macros carry one typical view, used at every corner
+# the SRAMs carry one typical view, used at every corner
 proc macro_liberty {corner} {
   set files {}
   foreach ram $::srams {

@@ -29,12 +29,13 @@ foreach net_name {VDD VSS} {
   }
 
   lassign [dict get $origins $net_name] origin_x origin_y
-  set first_x [expr {$origin_x - floor($origin_x / $bump_pitch) * $bump_pitch}]
-  set first_y [expr {$origin_y - floor($origin_y / $bump_pitch) * $bump_pitch}]
+  set first_x [expr {$origin_x - floor($origin_x / $bump_pitch) * $bump_pitch - $bump_pitch}]
+  set first_y [expr {$origin_y - floor($origin_y / $bump_pitch) * $bump_pitch - $bump_pitch}]
   set points {}
   set sites 0
-  for {set bump_x $first_x} {$bump_x < double([$core xMax]) / $dbu} {set bump_x [expr {$bump_x + $bump_pitch}]} {
-    for {set bump_y $first_y} {$bump_y < double([$core yMax]) / $dbu} {set bump_y [expr {$bump_y + $bump_pitch}]} {
+  # pads that overhang the edge keep the points that land on the core's straps
+  for {set bump_x $first_x} {$bump_x - $bump_pad / 2 < double([$core xMax]) / $dbu} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+    for {set bump_y $first_y} {$bump_y - $bump_pad / 2 < double([$core yMax]) / $dbu} {set bump_y [expr {$bump_y + $bump_pitch}]} {
       set found 0
       foreach strap [lsort -integer -index 0 $straps] {
         lassign $strap x_low y_low x_high y_high

@@ -23,6 +23,18 @@ global_placement {*}$modes -density $place_density
 estimate_parasitics -placement
 repair_design
 stitch_scan_chains $build_dir/gpl/scan_chains.txt
+
+# repair_design skips a net held by case analysis, so the scan_en and
+# test_mode trees are built with the holds lifted
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
+repair_design
+set_case_analysis 0 $held
+
+# setup repair with ideal clocks
+if {$place_timing_driven} {
+  repair_timing -setup -repair_tns 20 -max_passes 10 -skip_last_gasp
+}
 global_connect
 save_stage gpl
 report_stage gpl
@@ -36,7 +48,9 @@ save_stage place
 estimate_parasitics -placement
 report_stage place
 # congestion estimate only: on this floorplan each overflow iteration takes half a minute
-global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $build_dir/place/congestion.rpt
+utl::redirectFileBegin $build_dir/place/congestion.txt
+global_route -allow_congestion -congestion_iterations 3 -verbose -congestion_report_file $build_dir/place/congestion.rpt
+utl::redirectFileEnd
 
 check_constraints $build_dir/place/check_setup.txt
 foreach net {VDD VSS} {

@@ -26,6 +26,9 @@ foreach macro [dict get $design_info macros] {
 read_slang --ignore-assertions --top $top -G MHU_ENTRIES=$mhu_entries {*}$blackbox_args {*}[dict get $design_info files]
 hierarchy -check -top $top
 
+# a register on a keep wire stays apart from an equal register
+setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
+
 synth -top $top -flatten -run :fine
 synth -top $top -run fine: -noabc
 
