@@ -201,6 +201,11 @@ The specification changed the plan (store buffer, flags, replay through the port
 
 Two rules of this review's fixes deadlocked the slice in the first random runs, and were changed before the RTL was frozen. A flagged message waiting in an outbound queue behind a message that needs a resource freed only by the next fill must not refuse that fill's tag read (random seed 102 at 24 entries hung with it), so only flagged messages on the miss bus refuse it. Replays must not wait for a presented tag read that waits for them (direct-mapped, seven of nineteen race offsets hung), so the presentation part of the set hold applies to port heads only. The specification gives the rules as built.
 
+Mutant analysis
+---------------
+
+The mutant check of ``signoff run --only bench,coverage,mutants`` on commit 3411c22 with the bench of the next commit caught 28 of 30 mutants and 19 of 20 control mutants. Of the survivors, the FORWARDS counter's bit 23 needs 2^23 forwarded responses after a core reset, far beyond the bench's 40 s. The other two have no effect at the ports. A bank's store buffer never holds more than two entries, because each store's own issue slot drains an entry whenever the buffer is not empty and only the store in the lookup stage can push one. Its entries at ages 2 and 3 are never valid, so a mutant of their bypass index cannot be seen, and half of the four-entry buffer is unused area. The control mutant that rewrites target 6 of miss entry 14 while the entry holds six targets writes a slot that is read only after a seventh append, which writes the same value. The store buffer's depth is left at four and listed here as a weakness.
+
 State
 -----
 

@@ -382,4 +382,4 @@ IDs 1 to 9 must return 0x1111, ID 9 with status bit 4 (replayed), and ID 12 must
 
 The load of A.e0 is accepted from 6 cycles before to 2 cycles after A's last fill beat, and each offset of the load is run with each offset of ``mreq_ready``. In every run the load must return 0x1111 and every ID must be answered. The sweep includes the runs in which the load is decided at the edge of A's tag write.
 
-Neither case is in the testbench yet, so neither has been run.
+Both cases run at the start of the bench's ``misses`` run and print ``case replay_eviction`` and ``case tag_write_edge`` with their result. In ``replay_eviction`` the two fills cannot arrive back to back at a fixed memory latency, because B's line read leaves at least eight cycles after A's, so the memory model holds A's beats until B's are due. ``tag_write_edge`` sweeps the load's arrival from six cycles before to two cycles after the tag write against ``mreq_ready`` delays of 0 to 20 cycles (189 runs, 84 of them replayed).

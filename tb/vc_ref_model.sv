@@ -110,6 +110,13 @@ package vc_ref_pkg;
       return initial_value(address);
     endfunction
 
+    // memory contents that a directed case names
+    function void preset(logic [38:0] address, logic [63:0] value);
+      if (elements.exists(address))
+        bench_error($sformatf("memory value of 0x%010h set after the slice touched it", address));
+      image[address] = value;
+    endfunction
+
     function vc_element element(logic [38:0] address);
       if (!elements.exists(address))
         elements[address] = new(memory_value(address));

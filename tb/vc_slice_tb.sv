@@ -1129,7 +1129,202 @@ module vc_slice_tb;
     end
   endtask
 
+  // directed cases from the model checking counterexamples. Lines A and B fall
+  // in bank 0 and set 0 with tags 0 and 1, line C in bank 0 and set 1, all
+  // with slice select 0
+  localparam logic [29:0] LINE_A = 30'h000;
+  localparam logic [29:0] LINE_B = 30'h104;
+  localparam logic [38:0] A_E0 = 39'h0_0000_0000;
+  localparam logic [38:0] B_E0 = 39'h0_0002_0800;
+  localparam logic [38:0] C_E0 = 39'h0_0000_1200;
+
+  function automatic vc_request named_request(int port, bit is_store, logic [38:0] address, int id,
+                                              logic [63:0] data = 64'h0, longint at = 0);
+    vc_request request;
+    request = new(port, is_store, address, data);
+    request.id = id;
+    request.id_fixed = 1;
+    request.earliest_edge = at;
+    ports[port].push(request);
+    return request;
+  endfunction
+
+  task automatic wait_accepted(vc_request request, string what);
+    int waited;
+    waited = 0;
+    while (!request.accepted && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!request.accepted)
+      bench_error($sformatf("%s: %s was not accepted", what, request.name()));
+  endtask
+
+  function automatic longint due_edge_of(logic [29:0] line);
+    foreach (memory.lines[i])
+      if (memory.lines[i].address[38:9] == line)
+        return memory.lines[i].due_edge;
+    bench_error($sformatf("no line read of 0x%08h waits for its fill", line));
+    return cycle_now();
+  endfunction
+
+  // a load to the set in direct-mapped mode evicts whatever line it holds
+  task automatic evict_set_zero(logic [38:0] address, string what);
+    vc_request request;
+    memory.latency = 2;
+    request = load(2, address);
+    wait_done(request, what);
+    wait_idle(what);
+    memory.latency = 160;
+  endtask
+
+  // one run of tag_write_edge. The load of A waits in bank 0's outbound queue
+  // behind a store to C, which waits for the full memory request queue, and
+  // reaches the miss unit around A's tag write
+  task automatic tag_write_edge_run(int offset, int delay);
+    vc_request late;
+    vc_request stores[10];
+    longint last;
+    int reads;
+    reads = memory.reads_of(LINE_A);
+    void'(load(2, A_E0));
+    wait_line_read(LINE_A, reads + 1, "tag_write_edge");
+    memory.mreq_hold = 1;
+    // beats follow the line read by the memory latency and run back to back
+    last = due_edge_of(LINE_A) + 3;
+
+    for (int i = 0; i < 10; i++)
+      stores[i] = store(3, element_address(fresh_line(1 + i % 7, 8 + i), 0));
+    foreach (stores[i])
+      wait_done(stores[i], "tag_write_edge");
+    if (cycle_now() >= last + offset - 2)
+      bench_error($sformatf("tag_write_edge: the stores to other banks were not answered before load offset %0d", offset));
+    void'(store(1, C_E0, last + offset - 1));
+    late = load(0, A_E0, last + offset);
+    wait_edge(last + delay - 1);
+    memory.mreq_hold = 0;
+    wait_idle("tag_write_edge");
+
+    if (late.response_data != 64'h1111)
+      bench_error($sformatf("tag_write_edge: load offset %0d, mreq_ready delay %0d returned 0x%016h, expected 0x1111",
+                            offset, delay, late.response_data));
+    if (memory.last_beat_edge[LINE_A] != last || late.accept_edge != last + offset)
+      bench_error($sformatf("tag_write_edge: load accepted at offset %0d from the last beat, specified %0d",
+                            late.accept_edge - memory.last_beat_edge[LINE_A], offset));
+    evict_set_zero(B_E0, "tag_write_edge eviction");
+  endtask
+
+  // replay_eviction. The ninth load of A finds no target and waits for A's
+  // tag write, and B's fill, right behind A's, must not evict A before that
+  // load is replayed
+  task automatic case_replay_eviction();
+    vc_request targets[8];
+    vc_request ninth;
+    vc_request stored;
+    vc_request reload;
+    longint at;
+    longint read_edge;
+    int reads;
+    int stores;
+    int errors_before;
+    errors_before = error_count;
+    ring_write(CONFIG, 32'h3);
+    tick(20);
+    memory.transfers.delete();
+    memory.logging = 1;
+    memory.fill_hold = 1;
+
+    reads = memory.reads_of(LINE_B);
+    for (int i = 0; i < 8; i++)
+      targets[i] = named_request(1, 1'b0, A_E0, i + 1);
+    wait_accepted(targets[7], "replay_eviction");
+    tick(10);
+    at = cycle_now() + 2;
+    void'(named_request(2, 1'b0, B_E0, 8'h20, 64'h0, at));
+    ninth = named_request(0, 1'b0, A_E0, 9, 64'h0, at + 1);
+    stored = named_request(0, 1'b1, A_E0, 10, 64'hBEEF, at + 2);
+
+    // A's beats wait until B's are due, so the two lines return back to back
+    wait_line_read(LINE_B, reads + 1, "replay_eviction");
+    wait_edge(due_edge_of(LINE_B) - 1);
+    memory.fill_hold = 0;
+    wait_done(stored, "replay_eviction");
+    reload = named_request(0, 1'b0, A_E0, 12);
+    wait_idle("replay_eviction");
+    memory.logging = 0;
+
+    if (memory.first_beat_edge[LINE_B] != memory.last_beat_edge[LINE_A] + 1)
+      bench_error("replay_eviction: the fills of A and B did not run back to back");
+    foreach (targets[i])
+      if (targets[i].response_data != 64'h1111)
+        bench_error($sformatf("replay_eviction: ID %0d returned 0x%016h, expected 0x1111", targets[i].id,
+                              targets[i].response_data));
+    if (ninth.response_data != 64'h1111 || !ninth.status[4])
+      bench_error($sformatf("replay_eviction: ID 9 returned 0x%016h with status 0x%02h, expected 0x1111 replayed",
+                            ninth.response_data, ninth.status));
+    if (reload.response_data != 64'hBEEF)
+      bench_error($sformatf("replay_eviction: ID 12 returned 0x%016h, expected 0xBEEF", reload.response_data));
+
+    reads = 0;
+    stores = 0;
+    read_edge = -1;
+    foreach (memory.transfers[i]) begin
+      logic [111:0] payload;
+      payload = memory.transfers[i].payload;
+      if (!payload[39] && payload[38:9] == LINE_A) begin
+        reads++;
+        read_edge = memory.transfers[i].edge_number;
+      end
+      if (payload[39] && payload[111:48] == 64'hBEEF) begin
+        stores++;
+        if (payload[38:0] != A_E0 || payload[47:40] != 8'd10)
+          bench_error($sformatf("replay_eviction: the store of 0xBEEF left as address 0x%010h ID %0d",
+                                payload[38:0], payload[47:40]));
+        if (read_edge < 0)
+          bench_error("replay_eviction: the store of 0xBEEF left on mreq ahead of the line read of A");
+      end
+    end
+    if (reads != 1 || stores != 1)
+      bench_error($sformatf("replay_eviction: mreq carried %0d line reads of A and %0d stores of 0xBEEF, expected one each",
+                            reads, stores));
+    case_result("replay_eviction", errors_before);
+  endtask
+
+  // tag_write_edge, each load offset from 6 cycles before to 2 after A's last
+  // fill beat with each mreq_ready delay from 0 to 20 cycles after it
+  task automatic case_tag_write_edge();
+    int errors_before;
+    errors_before = error_count;
+    ring_write(CONFIG, 32'h3);
+    tick(20);
+    for (int offset = -6; offset <= 2; offset++)
+      for (int delay = 0; delay <= 20; delay++)
+        tag_write_edge_run(offset, delay);
+    case_result("tag_write_edge", errors_before);
+  endtask
+
+  function automatic void case_result(string name, int errors_before);
+    $display("case %s %s", name, error_count == errors_before ? "PASS" : "FAIL");
+  endfunction
+
+  // tag_write_edge leaves memory's A.e0 untouched, so it runs first, and B,
+  // which it leaves in the set, is evicted before replay_eviction
+  task automatic model_checking_cases();
+    logic [5:0] select;
+    select = slice_select;
+    slice_select = 6'h00;
+    model.preset(A_E0, 64'h1111);
+    model.preset(B_E0, 64'h2222);
+    case_tag_write_edge();
+    evict_set_zero(element_address(fresh_line(0, 0), 0), "eviction of B");
+    case_replay_eviction();
+    ring_write(CONFIG, 32'h1);
+    tick(20);
+    slice_select = select;
+  endtask
+
   task automatic test_misses();
+    model_checking_cases();
     misses_merge_forward();
     misses_ninth_load();
     misses_replay_next_fill(0);
@@ -1419,6 +1614,64 @@ module vc_slice_tb;
     ring_expect(LOAD_HITS, hits_before, "a load hit 17 core cycles after the first of six back-to-back CONFIG writes");
     ring_write(CONFIG, 32'h1);
     tick(20);
+  endtask
+
+  // CONFIG bit 0 switched under a run of load hits, twice each way so that
+  // both values of the request toggle are met. The core takes CONFIG only once
+  // the toggle has passed its two-flop synchronizer, so lookups that end by the
+  // first core edge after the ring edge that takes the write count as before
+  // it, and those that end 16 cycles after that edge count as after it
+  task automatic config_switch_timing();
+    logic [29:0] line;
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
+    vc_request loads[48];
+    vc_ring_packet write;
+    longint at;
+    longint edge_before_write;
+    int counted;
+    int early;
+    int late;
+    line = fresh_line(6, 11);
+    read_line(0, line, "CONFIG switch warm-up");
+    for (int round = 0; round < 4; round++) begin
+      logic enable;
+      enable = round % 2 == 1;
+      tick(20);
+      ring_tick(24);
+      ring_read(LOAD_HITS, hits_before);
+      at = cycle_now() + 4;
+      foreach (loads[i]) begin
+        loads[i] = load(0, element_address(line, i % 8), at);
+        loads[i].expect_hit = 1;
+      end
+      wait_edge(at + 8);
+      write = new({2'b01, 6'd0, CONFIG, 31'h0, enable});
+      ring.pending.push_back(write);
+      while (!write.taken)
+        @(posedge ring_clk);
+      // the last core edge before the ring edge that takes the write
+      edge_before_write = cycle_now();
+      foreach (loads[i])
+        wait_done(loads[i], "CONFIG switch");
+      ring_tick(24);
+      ring_read(LOAD_HITS, hits_after);
+
+      early = 0;
+      late = 0;
+      foreach (loads[i]) begin
+        if (loads[i].accept_edge + 3 <= edge_before_write + 1)
+          early++;
+        if (loads[i].accept_edge + 3 >= edge_before_write + 17)
+          late++;
+      end
+      counted = int'(hits_after[30:0] - hits_before[30:0]);
+      if (early < 1 || late < 1)
+        bench_error($sformatf("CONFIG switch round %0d: the loads did not span the write", round));
+      if (enable ? (counted > 48 - early || counted < late) : (counted < early || counted > 48 - late))
+        bench_error($sformatf("CONFIG bit 0 set to %0d: %0d of 48 hits counted, %0d ended before the copy could take place and %0d after the 16-cycle limit",
+                              enable, counted, early, late));
+    end
   endtask
 
   task automatic test_resets();
@@ -1787,6 +2040,7 @@ module vc_slice_tb;
     ring_expect(SNAPSHOT_STATUS, 32'h0, "SNAPSHOT_STATUS after a core reset");
     for (int round = 0; round < 8; round++)
       ring_copy_across_reset(round);
+    config_switch_timing();
   endtask
 
   task automatic test_random();

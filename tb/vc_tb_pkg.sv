@@ -36,6 +36,7 @@ package vc_tb_pkg;
     logic [38:0] address;
     logic [63:0] data;
     int          id;
+    bit          id_fixed;
     longint      earliest_edge;
     longint      accept_edge;
     longint      response_edge;
@@ -56,6 +57,7 @@ package vc_tb_pkg;
       address = element;
       data = is_store ? store_data : 64'h0;
       id = 0;
+      id_fixed = 0;
       earliest_edge = 0;
       accept_edge = -1;
       response_edge = -1;
@@ -249,7 +251,12 @@ package vc_tb_pkg;
       if (presented == null && pending.size() > 0 && pending[0].earliest_edge <= edge_number + 1
           && vc_random::chance(valid_percent)) begin
         int id;
-        id = allocate_id();
+        if (!pending[0].id_fixed)
+          id = allocate_id();
+        else if (outstanding.exists(pending[0].id))
+          id = -1;
+        else
+          id = pending[0].id;
         if (id >= 0) begin
           presented = pending.pop_front();
           presented.id = id;
@@ -273,6 +280,11 @@ package vc_tb_pkg;
     logic [7:0][63:0] data;
     longint           due_edge;
   } line_read_t;
+
+  typedef struct {
+    logic [111:0] payload;
+    longint       edge_number;
+  } mreq_record_t;
 
   class vc_memory;
     vc_ref_model  model;
@@ -301,6 +313,8 @@ package vc_tb_pkg;
     longint       beat_waits;
     longint       last_transfer_edge;
     logic [38:0]  last_read_address;
+    mreq_record_t transfers[$];
+    bit           logging;
 
     function new(vc_ref_model reference_model);
       model = reference_model;
@@ -321,6 +335,7 @@ package vc_tb_pkg;
       beat_waits = 0;
       last_transfer_edge = 0;
       last_read_address = 39'h0;
+      logging = 0;
     endfunction
 
     function void reset();
@@ -356,6 +371,8 @@ package vc_tb_pkg;
       address = payload[38:0];
       id = payload[47:40];
       last_transfer_edge = edge_number;
+      if (logging)
+        transfers.push_back('{payload, edge_number});
       if (trace)
         $display("%0d: mreq %s 0x%010h id 0x%02h", edge_number, payload[39] ? "store" : "line read", address, id);
       if (payload[39]) begin
