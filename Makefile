@@ -6,9 +6,10 @@ DIE_HEIGHT  ?=
 DESIGN_JSON ?= design.json
 VIEWS_DIR   ?= views
 SDC         ?= constraints/$(DESIGN)_func.sdc
-PLACE_TIMING_DRIVEN ?= 1
+PLACE_TIMING_DRIVEN ?= 0
+PLACE_REPAIR_TIMING ?= 1
 
-export MHU_ENTRIES DIE_HEIGHT DESIGN_JSON VIEWS_DIR SDC PLACE_TIMING_DRIVEN
+export MHU_ENTRIES DIE_HEIGHT DESIGN_JSON VIEWS_DIR SDC PLACE_TIMING_DRIVEN PLACE_REPAIR_TIMING
 export BUILD_DIR := $(BUILD)
 # abc hangs when TMPDIR is long
 export TMPDIR := /tmp
@@ -56,17 +57,17 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
 
 # global placement, scan stitch and detailed placement, saved after each
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb $(SDC) flow/$(DESIGN)/place.tcl flow/$(DESIGN)/scan.tcl $(FLOW_LIB) FORCE
-	$(call stamp,VIEWS_DIR=$(VIEWS_DIR) SDC=$(SDC) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN))
+	$(call stamp,VIEWS_DIR=$(VIEWS_DIR) SDC=$(SDC) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING))
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	@mkdir -p $(BUILD)/gpl
 	$(call run,place,place,$(OPENROAD) flow/$(DESIGN)/place.tcl)
 
-ci-flow: PLACE_TIMING_DRIVEN = 0
+ci-flow: PLACE_REPAIR_TIMING = 0
 ci-flow: check-floorplan check-bad-input
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	@mkdir -p $(BUILD)/checks
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/checks/floorplan.log | grep -E '^(PASS|FAIL|\[ERROR)'; exit $${PIPESTATUS[0]}
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/checks/floorplan.log | grep -E '^(PASS|FAIL|OPEN|NOTE|\[ERROR)'; exit $${PIPESTATUS[0]}
 
 # the check must catch a swapped pin on the south edge
 check-bad-input: $(BUILD)/place/$(DESIGN).odb
@@ -80,4 +81,6 @@ clean:
 
 include flow/vc_slice/ci.mk
 -include flow/vc_slice/backend.mk
+-include flow/vc_slice/checks.mk
+include flow/vc_slice/signoff.mk
 -include model/Makefile.inc

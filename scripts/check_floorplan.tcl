@@ -15,14 +15,56 @@ if {$case ne ""} {
   source $case
 }
 
+# open items, rows of 'targets/ITEM  reason' in the list that sign-off reads
+set pending [dict create]
 set failures 0
+set lists {}
+foreach name {tb/pending signoff/pending} {
+  if {[file exists $name]} {
+    lappend lists $name
+  }
+}
+if {[llength $lists] > 1} {
+  puts "FAIL pending: there are two lists of open items, $lists"
+  incr failures
+}
+# A bad input is judged without the list unless one is given, so that a
+# listed miss can't hide the fault that the case plants.
+set pending_file [env_or CHECK_PENDING [expr {$case eq "" ? [lindex $lists 0] : ""}]]
+if {$pending_file ne "" && [file exists $pending_file]} {
+  set fh [open $pending_file]
+  foreach line [split [read $fh] \n] {
+    if {![regexp {^\s*(targets/\S+)\s*(.*)$} $line -> key reason]} {
+      continue
+    }
+    set reason [string trim $reason " \t\r|#"]
+    if {[regexp -all {\S+} $reason] < 3} {
+      puts "FAIL pending: $key needs its reason, in three words or more"
+      incr failures
+      continue
+    }
+    dict set pending $key $reason
+  }
+  close $fh
+}
+
+set judged {}
+set open_rows {}
 proc result {item ok detail} {
+  lappend ::judged $item
   if {$ok} {
     puts "PASS $item: $detail"
-  } else {
-    puts "FAIL $item: $detail"
-    incr ::failures
+    return
   }
+  dict for {key reason} $::pending {
+    if {[string match [string range $key 8 end] $item]} {
+      lappend ::open_rows $key
+      puts "OPEN $item: $detail \[pending: $reason\]"
+      return
+    }
+  }
+  puts "FAIL $item: $detail"
+  incr ::failures
 }
 
 proc box_um {box} {
@@ -41,7 +83,35 @@ close $fh
 set synth_utilization [dict get $sizing utilization_pct]
 result utilization [expr {abs($synth_utilization - 100 * $utilization) <= 1.0}] \
   [format "%.1f%% of the core at synthesis, target %.0f%%" $synth_utilization [expr {100 * $utilization}]]
-result aspect_ratio [expr {abs($die_w / $die_h - $aspect_ratio) < 0.001}] [format "die %.3f x %.3f um" $die_w $die_h]
+set rectangle [expr {[[$block getDieAreaPolygon] isRect] && [$die xMin] == 0 && [$die yMin] == 0}]
+result aspect_ratio [expr {$rectangle && $die_w > $die_h && abs($die_w / $die_h - $aspect_ratio) < 0.001}] \
+  [format "die %.3f x %.3f um, %.3f:1, rectangle %s, long side south %s" $die_w $die_h [expr {$die_w / $die_h}] \
+  [expr {$rectangle ? "yes" : "no"}] [expr {$die_w > $die_h ? "yes" : "no"}]]
+
+# threshold voltage mix
+# Counted are the standard cells of LEF class CORE, tie cells included:
+# logic, flops, latches, clock gates and every buffer that repair or the
+# clock tree added. Fill and decap (CORE SPACER), taps (CORE WELLTAP),
+# the SRAMs and the sensor are not counted.
+set flavours [dict create R 0 L 0 SL 0]
+set strangers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[lsearch {CORE CORE_TIEHIGH CORE_TIELOW} [$master getType]] < 0} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  } else {
+    lappend strangers [$master getName]
+  }
+}
+set counted [expr {[dict get $flavours R] + [dict get $flavours L] + [dict get $flavours SL] + [llength $strangers]}]
+set slvt_pct [expr {$counted > 0 ? 100.0 * [dict get $flavours SL] / $counted : 100.0}]
+result slvt_share [expr {$counted > 0 && [llength $strangers] == 0 && $slvt_pct <= $slvt_max_pct}] \
+  [format "%.1f%% SLVT of %d standard cells (RVT %d, LVT %d, SLVT %d, other %d), limit %d%% %s" $slvt_pct $counted \
+  [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] [llength $strangers] $slvt_max_pct \
+  [lrange [lsort -unique $strangers] 0 3]]
 
 # sensor
 set sensor [$block findInst u_sensor]
@@ -283,6 +353,39 @@ foreach net_name {VDD VSS} {
 result supply_layers [expr {[llength $stray] == 0}] "supply wires on M1, M2 and $supply_layers [lrange [lsort -unique $stray] 0 3]"
 
 # scan chains, traced from scan_in through SI and QN to scan_out
+
+# The next scan flop or lockup latch after a net, or the ports that end
+# the chain. Hold repair puts buffers into the shift path after the clock
+# tree is built, so the search runs through buffers.
+proc scan_successor {net} {
+  set nets [list $net]
+  set ports {}
+  for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
+          return [list $inst {}]
+        }
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend further $output
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend ports [$bterm getName]
+      }
+    }
+    set nets $further
+  }
+  return [list "" $ports]
+}
+
 set chained [dict create]
 set lengths {}
 set chain_faults {}
@@ -292,14 +395,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   set length 0
   set last ""
   while 1 {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set inst [$iterm getInst]
-      if {$pin eq "SI" || ($pin eq "D" && [string match DLL* [[$inst getMaster] getName]])} {
-        set next $inst
-      }
-    }
+    lassign [scan_successor $net] next ends
     if {$next eq ""} {
       break
     }
@@ -315,7 +411,6 @@ for {set i 0} {$i < $scan_chains} {incr i} {
       break
     }
   }
-  set ends [lmap bterm [$net getBTerms] {$bterm getName}]
   if {[lsearch -exact $ends "scan_out\[$i\]"] < 0} {
     lappend chain_faults "chain $i ends at '$ends'"
   }
@@ -361,6 +456,28 @@ dict for {unit region} $regions {
     $unit $count $x1 $x2 $y1 $y2 [expr {$area / max(1e-3, ($x2 - $x1) * ($y2 - $y1))}]]
 }
 
+# routed wires and supply drop, judged on the database that sign-off reads
+if {$stage in {final eco}} {
+  source scripts/check_targets.tcl
+}
+
+# every pending row must cover a failing check
+foreach key [dict keys $pending] {
+  set pattern [string range $key 8 end]
+  if {[lsearch -exact $open_rows $key] >= 0} {
+    continue
+  }
+  if {[lsearch -glob $judged $pattern] >= 0} {
+    puts "FAIL pending/$pattern: nothing fails under the pending row $key, so the row must be removed"
+    incr failures
+  } elseif {$stage in {final eco}} {
+    puts "FAIL pending/$pattern: the pending row $key names no check"
+    incr failures
+  } else {
+    puts "NOTE pending/$pattern: not judged on the $stage database"
+  }
+}
+
 if {$failures > 0} {
-  error "$failures floorplan and scan checks failed"
+  error "$failures target checks failed"
 }

@@ -124,7 +124,7 @@ report_corners cts_before_repair
 # Setup repair here is aimed at the worst endpoints (-repair_tns 0). A pass
 # over thousands of failing endpoints outlasts the rest of the stage, and
 # placement repair ahead of the tree is where those belong.
-repair_timing -setup -setup_margin 10 -repair_tns 0 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 10 -verbose
 
 # Hold is repaired 15 ps past zero because flat timing at the top reads a
 # block's hold a few ps worse than the block alone.

@@ -32,7 +32,7 @@ repair_design
 set_case_analysis 0 $held
 
 # setup repair with ideal clocks
-if {$place_timing_driven} {
+if {$place_repair_timing} {
   repair_timing -setup -repair_tns 20 -max_passes 10 -skip_last_gasp
 }
 global_connect

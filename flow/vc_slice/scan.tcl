@@ -186,9 +186,9 @@ proc stitch_scan_chains {report} {
     }
 
     # a synchronizer stage must not end a chain, where it would drive scan_out
-    while {[string match *_sync* [[lindex $members end] getName]]} {
-      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
-    }
+    set last [llength $members]
+    while {[string match *_sync* [[lindex $members [incr last -1]] getName]]} {}
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
     set previous [port_net "scan_in\[$i\]"]
     foreach flop $members {

@@ -72,9 +72,11 @@ set bump_points_y 3
 
 # placement
 set place_density 0.60
-# Each timing-driven reweight rebuffers every net, about 30 minutes at
-# 110,000 cells, so CI places without it.
-set place_timing_driven [env_or PLACE_TIMING_DRIVEN 1]
+# Each timing-driven reweight rebuffers every net single-threaded, about
+# 30 minutes at 110,000 cells, so placement is routability-driven only and
+# setup is repaired after it.
+set place_timing_driven [env_or PLACE_TIMING_DRIVEN 0]
+set place_repair_timing [env_or PLACE_REPAIR_TIMING 1]
 set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL*}
 
 # scan
