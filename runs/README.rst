@@ -56,3 +56,13 @@ Each row is one run of the flow or of sign-off that decided something. Slacks ar
      - not run
      - 17,860 placed
      - signoff --early: sdc 23/23, constrained 19/19, exceptions 3/3, placement 2/2
+   * - placement with the reset fix and three rounds of setup repair
+     - 3411c22
+     - detailed placement, ideal clocks
+     - -41.8
+     - -2,385
+     - not run
+     - 0 (estimate, first detailed placement)
+     - not run
+     - 28,913 (before the rounds)
+     - 04_placement_repair.rst

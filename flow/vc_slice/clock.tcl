@@ -14,6 +14,15 @@ file mkdir $build_dir/cts
 # The tree is routed on M4 to M7, so it takes the M5 figures (19 ohm/um).
 set_wire_rc -clock -layer M5
 
+# ICGx1 drove its subtree root at 260 ps of slew, so every clock gate
+# takes the x4 size before the tree
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  }
+}
+detailed_placement
+
 # trunk gap between bank columns 3 and 4
 set die_centre [expr {[[$block getDieArea] xCenter]}]
 set gap_lx 0
@@ -43,19 +52,10 @@ set root_y [expr {double($array_bottom) / $dbu - $sram_halo - 1.0}]
 insert_buffer -net clk -buffer_cell BUFx24_ASAP7_75t_L -location "$trunk_x $root_y" \
   -buffer_name clk_trunk -net_name clk_tree
 
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well apart from the registers that drive and capture them. Their clock
-# pins come off before the tree and go back on beside its leaves.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[lsearch $srams [[$inst getMaster] getName]] < 0} {
-    continue
-  }
-  set iterm [$inst findITerm clk]
-  lappend sram_clock_pins $iterm
-  $iterm disconnect
-}
-puts "[llength $sram_clock_pins] SRAM clock pins taken off the tree"
+# The SRAMs stay on the builder's macro tree with the clock gates. Only
+# 1,149 registers are ungated, none of them near the banks, so SRAM clock
+# pins hung on the ungated register tree were clocked 680 ps late, against
+# 257 ps for the earliest register.
 
 # With two corners loaded the builder finds no layout for its dummy loads
 # (CTS-0118), so it runs without them.
@@ -63,68 +63,15 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L 
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -dont_use_dummy_load
 
-# leaf buffers of the ungated tree, found from the trunk buffer since
-# insert_buffer numbers the names it is given
-set trunk [[lindex [[$block findNet clk] getITerms] 0] getInst]
-set leaves {}
-set nets [list [[$trunk getFirstOutput] getNet]]
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set has_register 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
-      lappend nets [[[$iterm getInst] findITerm Y] getNet]
-    } elseif {[string match DFF* [$master getName]] || [string match SDF* [$master getName]]} {
-      set has_register 1
-    }
-  }
-  if {$has_register} {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend leaves [$driver getInst]
-    }
-  }
-}
-puts "[llength $leaves] leaf buffers on the ungated tree"
-
-# Each SRAM gets a copy of its nearest leaf buffer, fed from the same net,
-# so that it is clocked with the registers around it.
-foreach iterm $sram_clock_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set nearest ""
-  set best 1e18
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  set feed [[$nearest findITerm A] getNet]
-  $iterm connect $feed
-  set name [[$iterm getInst] getName]
-  set buffer_x [expr {double($pin_x) / $dbu}]
-  set buffer_y [expr {double($pin_y) / $dbu}]
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $name/clk] \
-    -location "$buffer_x $buffer_y" -buffer_name clkbuf_sram_[regsub -all {\W} $name _]
-}
-
 # port budgets now count from the propagated tree
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_corners cts_before_repair
 
-# Setup repair here is aimed at the worst endpoints (-repair_tns 0). A pass
-# over thousands of failing endpoints outlasts the rest of the stage, and
-# placement repair ahead of the tree is where those belong.
-repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 10 -verbose
+# No setup repair here. With propagated clocks each repair iteration took
+# about 5 s, and 20 minutes moved the worst slack from -271 to -248 ps,
+# because the tree's register latency spreads over 380 ps (runs 05).
 
 # Hold is repaired 15 ps past zero because flat timing at the top reads a
 # block's hold a few ps worse than the block alone.

@@ -42,6 +42,17 @@ report_stage gpl
 # detailed placement
 detailed_placement
 optimize_mirroring
+
+# Setup repair on the legal placement, every failing endpoint. Each round
+# stops at its pass limit, and legalization moves cells, so three rounds
+# are run (-200, -72, -54 and -42 ps in runs 04).
+if {$place_repair_timing} {
+  foreach round {1 2 3} {
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns 100 -max_passes 30
+    detailed_placement
+  }
+}
 check_placement -verbose -report_file_name $build_dir/place/check_placement.rpt
 global_connect
 save_stage place

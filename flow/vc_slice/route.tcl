@@ -138,7 +138,6 @@ puts [exec cat $dir/cuts.txt]
 estimate_parasitics -global_routing
 report_corners route_global
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 10 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
