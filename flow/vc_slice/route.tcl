@@ -151,7 +151,8 @@ if {[check_antennas]} {
   error "antenna violations after global route, see $dir/antennas.txt"
 }
 
-# detailed route
+# detailed route, on more threads since it takes most of the run time
+set_thread_count 14
 detailed_route -output_drc $dir/drc.rpt -output_maze $dir/maze.log \
   -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
 check_antennas -report_file $dir/antennas_routed.txt
