@@ -180,6 +180,8 @@ configuration                    to clk     held register, toggle request throug
 counter snapshot                 to ring    held register, toggle request and toggle acknowledgement through ``vc_sync``
 ================================ ========== =============================================================
 
+Clock tree. The ``clk`` pin drives a bare wire down the trunk gap to one BUFx24 trunk buffer at the top of the crossbar band, and the tree is built below it by the tree builder, with M5's resistance and capacitance for its wires. The 338 clock gates are upsized to ICGx4 before the tree, because an ICGx1 drove its subtree's first buffer at 260 ps of slew. The architecture hangs the SRAM clock pins on the register tree. Only 1,149 registers are ungated, and none stand near the banks, so an SRAM hung on the nearest ungated leaf was clocked at 680 ps against 257 ps for the earliest register. The SRAMs therefore stay on the builder's macro tree with the clock gates. With this tree the register latency at SS runs from 212 to 612 ps (runs 05), far over the skew that the timing budgets assume. Balancing the gated subtrees against the ungated registers is open.
+
 Configuration. A ring write of CONFIG updates the held register and toggles the request. The core copies the held register when its synchronized request changes, and copies it unconditionally in the third cycle of its tag walk. A ring reset ends by toggling the request once. A copy that coincides with a ring write may take a mixed value for one period, but the write's own toggle is seen afterwards and the value is copied again.
 
 Counter snapshot. The ring node toggles its request, the core copies its counters into the held snapshot register and sets its acknowledgement equal to the synchronized request, and the ring node copies the held register once the synchronized acknowledgement equals its request and the core is not in reset. It then requests again. The held register is loaded only between a request and its acknowledgement, so it is stable whenever the ring copies it. The acknowledgement is reset with the core and the held register is not reset. When the synchronized core reset state falls, the ring node drops the handshake in progress without copying and makes a new request, so the first copy after a core reset is taken after it. While the core runs, the copy is refreshed at least every 8 ring cycles. It is marked stale while the core is in reset and when it has not been refreshed for 16 ring cycles.

@@ -66,3 +66,13 @@ Each row is one run of the flow or of sign-off that decided something. Slacks ar
      - not run
      - 28,913 (before the rounds)
      - 04_placement_repair.rst
+   * - first clock tree, hold repair only
+     - b293bbd
+     - clock tree and hold repair
+     - -244.0
+     - -263,576
+     - -123.5 (FF)
+     - not run
+     - not run
+     - 31,256
+     - 05_first_clock_tree.rst
