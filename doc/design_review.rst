@@ -201,6 +201,72 @@ The specification changed the plan (store buffer, flags, replay through the port
 
 Two rules of this review's fixes deadlocked the slice in the first random runs, and were changed before the RTL was frozen. A flagged message waiting in an outbound queue behind a message that needs a resource freed only by the next fill must not refuse that fill's tag read (random seed 102 at 24 entries hung with it), so only flagged messages on the miss bus refuse it. Replays must not wait for a presented tag read that waits for them (direct-mapped, seven of nineteen race offsets hung), so the presentation part of the set hold applies to port heads only. The specification gives the rules as built.
 
+Review of the reset split and the clock tree
+--------------------------------------------
+
+Two later changes were reviewed by a reviewer who had only the requirements and the specification: the copy of each reset synchronizer's output stage (``stage2_bulk``) and the clock tree of runs 05, in which the SRAMs stay on the tree builder's macro tree with the clock gates. The reviewer traced the reset cases cycle by cycle and read the timing of the clock tree database of runs 05 with placement parasitics. The reset split holds in every case traced (clean and late release in both orders, assertion in mid-traffic, ring reset alone, test mode, scan). The clock tree does not: its findings R4-1 to R4-4 come from the 400 ps spread of register latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R4-1
+     - The tag SRAM read through the 22-bit compare into the enables of the result, outbound queue and store buffer clock gates misses setup at SS in all eight banks (-96 to -213 ps at the clock tree of runs 05). The builder clocks the SRAMs at 481 to 595 ps behind seven to nine delay buffers, while the clock gates they feed are clocked at 229 to 370 ps, about 200 ps ahead of their own flops, and the gate's setup is 84 ps.
+     - serious
+     - Open. A tree that keeps each clock gate within about 60 ps of its flops and the SRAMs level with the bank's issue and result flops, with a skew budget in the specification. In the RTL, the clock gate enables can be taken from the lookup stage's valid and slot select, with the hit decision on the data side.
+     - clock stage and sign-off timing
+   * - R4-2
+     - Late ungated registers launching into the SRAM inputs miss setup at SS: the store buffer's drain head into way SRAM address and data (-18 to -120 ps in 11 of 16 way SRAMs) and the walk select in ``vc_slice`` into four tag SRAMs (-31 to -68 ps).
+     - serious
+     - Open. The tree of R4-1; a registered copy of the walk select in each bank.
+     - clock stage and sign-off timing
+   * - R4-3
+     - Hold at FF into the SRAMs: tag write data from ``kept_word`` misses by up to 64 ps after hold repair, and way addresses from ``issue_q`` hold by only 4.5 to 60 ps, below the flow's 15 ps margin. The SRAM view is typical only, so these are estimates.
+     - serious
+     - Open. Hold repair at the SRAM pins to the margin, and the tree of R4-1.
+     - sign-off timing
+   * - R4-4
+     - Port budgets at SS and FF fail through the same skew: inputs into clock gate enables (-79 to -109 ps), ``rsp_head`` (-81 ps), ``mreq_payload`` against its 470 ps budget (-91 ps), and input hold into ``skid_tail`` at FF (-74 ps).
+     - serious
+     - Open. The tree of R4-1, with the port flops on balanced leaves.
+     - sign-off timing
+   * - R4-5
+     - ``stage2_bulk`` into the counter snapshot gate's enable misses setup by 65 ps. After a core reset taken while the ring's snapshot request is 1, the acknowledgement can take the request while the snapshot gate misses the edge, so the ring copies counts from before the reset as fresh. ``stage2`` into ``mreq_valid`` and ``fill_ready`` also misses by 47 and 43 ps, which is harmless because the miss unit's valid and fill enable are 0 throughout the tag walk.
+     - minor
+     - Open. Clock the synchronizer flops from an early branch of the tree, or enable the snapshot gate from a registered out-of-reset flag.
+     - sign-off timing; a bench case with a late gate enable is not possible at the ports
+   * - R4-6
+     - The specification said that ``stage2_bulk`` always equals ``stage2``. A pin that rises in the first stage's recovery window can make them differ for one cycle in either order.
+     - minor
+     - Reworded. Both orders were traced: with the gate released first the walk holds every ready low and the first transfer moves to edge 36; with the bulk reset released first it stays at edge 35. A forced bench case for each order is not written.
+     - none
+   * - R4-7
+     - The first stage of each reset synchronizer now feeds two flops. Sign-off's reset and synchroniser schemes may require every stage but the last to feed only the next flop.
+     - minor
+     - Open until the crossings check runs on the routed netlist. If it rejects the branch, two independent synchronizers from each pin give the same behaviour.
+     - sign-off crossings
+   * - R4-8
+     - The interface promises every core ready and valid low from the moment ``rst_n`` falls but gives no bound, and static timing stops at the flops' clear pins, so neither a check nor the bench can measure it.
+     - minor
+     - Open. A bound in the interface and a timing check of the clear arcs.
+     - none
+   * - R4-9
+     - ``ring_out_valid`` misses output hold at FF by 36 to 40 ps (120 ps uncertainty, minimum output delay 0), with or without the reset split.
+     - minor
+     - Open. Hold buffers at the ring outputs, which have about 1.8 ns of setup slack.
+     - sign-off timing
+   * - R4-10
+     - The bench held ``rst_n`` low for 10 to 12 cycles in its mid-traffic resets and about 17 at startup, below the interface's minimum of 20.
+     - minor
+     - Every core reset of the bench now lasts at least 20 cycles.
+     - bench ``test=resets``
+
+
 Mutant analysis
 ---------------
 

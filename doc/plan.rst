@@ -158,7 +158,7 @@ A miss stream of one load per line reaches these figures. A unit-stride miss str
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each enters a ``vc_reset_sync`` of two non-scan flops with asynchronous clear. The synchronizer asserts as soon as its pin falls and releases at the second rising edge of its clock after the pin rises. Its output gates every ready and valid output of its domain, so no port completes a transfer at an edge at which its domain's reset pin is low. All other flops reset synchronously, because no ASAP7 scan flop has an asynchronous reset. They take their reset from a third flop of the synchronizer (``stage2_bulk``), which has the same input and clear as the second stage and so always equals it. The copy keeps the port gates and the ring's view of the core reset off the buffer tree of about 22,000 synchronous resets, which put the gates 14 buffers deep in the first flow placement. In test mode both synchronizer outputs are held inactive.
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each enters a ``vc_reset_sync`` of two non-scan flops with asynchronous clear. The synchronizer asserts as soon as its pin falls and releases at the second rising edge of its clock after the pin rises. Its output gates every ready and valid output of its domain, so no port completes a transfer at an edge at which its domain's reset pin is low. All other flops reset synchronously, because no ASAP7 scan flop has an asynchronous reset. They take their reset from a third flop of the synchronizer (``stage2_bulk``), which has the same input and clear as the second stage. The two can differ for one cycle when the pin rises within the first stage's recovery window. Either order is harmless: with the gate released first the tag walk still holds every ready low and the first transfer moves one edge later, and with the bulk reset released first the gates open at the usual edge. The copy keeps the port gates and the ring's view of the core reset off the buffer tree of about 22,000 synchronous resets, which put the gates 14 buffers deep in the first flow placement. In test mode both synchronizer outputs are held inactive.
 
 A core reset alone clears every core register and invalidates the tags in a 32-cycle walk, one set of every bank a cycle. No request or fill is accepted until the walk ends. The network stop and the memory side are reset with the core, so no response, fill or memory request survives it. In the third cycle of the walk, once the core's request synchronizer has sampled twice, the core copies the ring's held configuration and loads its last-seen request from the synchronized request. A ring read of a counter never waits on the core, and while the core is in reset it returns the last snapshot, marked stale.
 

@@ -479,7 +479,7 @@ module vc_slice_tb;
     ring_tick(3);
     #1100ps;
     ring_rst_n = 1'b1;
-    tick(4);
+    tick(8);
     #300ps;
     rst_n = 1'b1;
     wait_core_ready();
@@ -1692,9 +1692,9 @@ module vc_slice_tb;
       tick(300);
       traffic_stop = 1;
       if (round == 0)
-        core_reset(12, 300, 450, 1);
+        core_reset(20, 300, 450, 1);
       else
-        core_reset(12, period_ps - 20, 400, 0);
+        core_reset(20, period_ps - 20, 400, 0);
       for (int port = 0; port < 4; port++)
         first[port] = load(port, element_address(footprint[port], port));
       for (int port = 0; port < 4; port++) begin
@@ -1747,7 +1747,7 @@ module vc_slice_tb;
     // DR-7 one write then rst_n
     ring_write(CONFIG, 32'h2);
     tick(20);
-    core_reset(10, 200, 300);
+    core_reset(20, 200, 300);
     wait_core_ready();
     check_configuration(2'b10, "one write then rst_n");
 
@@ -1755,7 +1755,7 @@ module vc_slice_tb;
     ring_write(CONFIG, 32'h0);
     ring_write(CONFIG, 32'h3);
     tick(20);
-    core_reset(10, 200, 300);
+    core_reset(20, 200, 300);
     wait_core_ready();
     check_configuration(2'b11, "two writes then rst_n");
 
@@ -1975,7 +1975,7 @@ module vc_slice_tb;
     ring_write(SENSOR_CTRL, 32'h40);
 
     // counters over a known sequence
-    core_reset(10, 300, 300);
+    core_reset(20, 300, 300);
     wait_core_ready();
     line = fresh_line(1, 10);
     read_line(0, line, "counters");
