@@ -73,8 +73,7 @@ dict for {name net} $touched {
 puts "[dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
-detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $dir/antennas.txt
 if {[check_antennas]} {
   error "antenna violations after the ECO route, see $dir/antennas.txt"

@@ -14,10 +14,12 @@ set dir $build_dir/route
 file mkdir $dir
 
 # global route
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M7 0.25
+# With 0.5 on M2 and 0.25 above, 30 overflow iterations had not ended
+# after 25 minutes. The placement's estimate, with no adjustment, had none.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-M7 0.1
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $dir/congestion.rpt
 
 # cuts of the floorplan
@@ -134,16 +136,15 @@ foreach line $cut_lines {
 close $cut_report
 puts [exec cat $dir/cuts.txt]
 
-# repair at global route parasitics
+# timing at global route parasitics
 estimate_parasitics -global_routing
 report_corners route_global
-repair_design
-repair_timing -hold -hold_margin 15 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $dir/congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_corners route_repaired
+
+# No repair here. repair_design took worst setup at SS from -321 to -568 ps
+# (runs 06), and hold repair reroutes after every buffer: 430 iterations
+# took 12 minutes and moved hold TNS at FF from -70 to -61 ns. Both are left
+# to the ECO on extracted parasitics.
+save_stage grt
 
 # ASAP7 carries no antenna rules, but the check still runs and must be clean.
 check_antennas -report_file $dir/antennas.txt
@@ -153,8 +154,7 @@ if {[check_antennas]} {
 
 # detailed route, on more threads since it takes most of the run time
 set_thread_count 14
-detailed_route -output_drc $dir/drc.rpt -output_maze $dir/maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $dir/drc.rpt -output_maze $dir/maze.log -droute_end_iter 64 -verbose 1
 check_antennas -report_file $dir/antennas_routed.txt
 global_connect
 
