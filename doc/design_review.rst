@@ -275,7 +275,7 @@ The mutant check of ``signoff run --only bench,coverage,mutants`` on commit 3411
 State
 -----
 
-The bench cases below were run by ``signoff run signoff/vc_slice.toml --only lock,design,bench,coverage,mutants`` on commit 9907bb7 at 16 entries, where every run passed (bench 16 of 16 items, coverage 3 of 3, mutants 27 of 30 and 19 of 20 caught). The Murphi results are in the specification, section Model checking results.
+The bench cases below were run by ``signoff run signoff/vc_slice.toml --only bench,coverage,mutants`` on the bench of commit c761da4 at 16 entries, where every run passed (bench 16 of 16 items, lines and branches 100%, mutants 28 of 30 and 19 of 20 caught), and by ``--only bench`` on fd9b936. The Murphi results are in the specification, section Model checking results.
 
 ========================================= ================================================================
 finding                                   state
@@ -286,6 +286,9 @@ R3-1, R3-2, R3-4 to R3-9, R3-11, R3-13    bench run passes; R3-1 and R3-5 also r
 R3-3                                      open by decision: the workload's bases keep the streams apart (3.981 elements a cycle)
 R3-10, R3-12                              no test (specification text only, and a hit-rate effect)
 DR-10                                     open: the floorplan check reports the band on the first placed design, not yet read against the miss unit's region
-DR-11                                     open: no global route of the real netlist has completed; a trial on an earlier netlist overflowed around the sensor
+DR-11                                     global route of the netlist of runs 04 ends without overflow, the sensor line at 52% of its tracks (runs 06); detailed routing not yet read
 DR-12                                     open: the ir check has not run on a database with the grid
+R4-1 to R4-5, R4-7 to R4-9                open: clock tree skew, reset crossing structure and bounds (see the review of the reset split)
+R4-6                                      specification reworded; no forced bench case
+R4-10                                     bench run passes with resets of at least 20 cycles (``--only bench`` on fd9b936)
 ========================================= ================================================================

@@ -76,3 +76,23 @@ Each row is one run of the flow or of sign-off that decided something. Slacks ar
      - not run
      - 31,256
      - 05_first_clock_tree.rst
+   * - first routing (global route; detailed route started)
+     - c0d9b4f
+     - global route
+     - -320.6 (global-route parasitics)
+     - -419,540
+     - -119.5 (FF)
+     - 0
+     - not read
+     - not read
+     - 06_first_route.rst
+   * - CI command on clean clones (make -j2 ci)
+     - d9266ca, c0d9b4f
+     - placement, floorplan checks, signoff --early
+     - not read
+     - not read
+     - not run
+     - not read
+     - not run
+     - not read
+     - 1,294 s and 1,336 s, exit 0; signoff --early: sdc 23/23, constrained 19/19, exceptions 3/3, placement 2/2
