@@ -4,7 +4,7 @@ Silverton-VC is one slice of the shared vector cache of an eight-core vector pro
 
 ![placed vc_slice](doc/layout.png)
 
-The picture is the placed design of runs/03 (make placed-picture), before the reset fix: SRAMs in blue across the north, bank logic green, the miss unit orange, the ports and crossbars yellow, the ring node and counters magenta, and the sensor with its halo in the band. Grey cells lost their unit's name in flat synthesis.
+The picture is the placed design of runs/04 (make placed-picture): SRAMs in blue across the north, bank logic green, the miss unit orange, the ports and crossbars yellow, the ring node and counters magenta, and the sensor with its halo in the band. Grey cells lost their unit's name in flat synthesis.
 
 The design is **not signed off**. It has been taken through placement, the clock tree and global routing (runs 04 to 06), and detailed routing was started. The placement meets timing with ideal clocks, but the first clock tree spreads register latency over 400 ps, which breaks setup and hold (review R4-1 to R4-4). No final database or GDS exists yet, so the whole `signoff run` has not been run and `signoff/pending` is still empty.
 
