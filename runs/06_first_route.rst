@@ -51,3 +51,13 @@ Timing at global-route parasitics, before any repair:
    FF hold wns_ps -119.5 tns_ps -75324.1
 
 The overflow seen around the sensor keep-out on an earlier netlist (review DR-11) did not recur: the sensor line is at 52% of its tracks and no layer overflows. The route stage now saves the global-routed database (``grt``) ahead of detailed routing and repairs nothing; electrical and timing repair are left to an ECO on extracted parasitics.
+
+Detailed routing of the fourth attempt was still in its first iteration when the session ended, so no routed database was saved. Its progress report at 16 minutes:
+
+.. code-block:: text
+
+   Completing 30% with 22535 violations.
+   Completing 50% with 22535 violations.
+   elapsed time = 00:16:00, memory = 37465.14 (MB).
+
+At 37 GB on 14 threads the router uses most of the machine's 47 GB, so the next attempt should run on fewer threads or with the global route's adjustments raised again. Not read: detailed-route violations after repair iterations, antennas, fill, extraction, GDS.
