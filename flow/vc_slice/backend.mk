@@ -7,6 +7,9 @@ endif
 PYTHON_EXE  ?= python3
 BACKEND_LIB := flow/$(DESIGN)/corners.tcl
 LAYOUT_PNG  := doc/layout.png
+# the last detailed-routing iteration
+ROUTE_END_ITER ?= 64
+export ROUTE_END_ITER
 
 .PHONY: cts route final gds eco picture
 cts: $(BUILD)/cts/$(DESIGN).odb
@@ -23,7 +26,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	$(call run,cts,clock,$(OPENROAD) flow/$(DESIGN)/clock.tcl)
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb $(SDC) flow/$(DESIGN)/route.tcl $(BACKEND_LIB) $(FLOW_LIB) FORCE
-	$(stamp)
+	$(call stamp,ROUTE_END_ITER=$(ROUTE_END_ITER))
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call run,route,route,$(OPENROAD) flow/$(DESIGN)/route.tcl)
 

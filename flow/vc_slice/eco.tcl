@@ -35,7 +35,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 5 -hold_margin 15 -verbose
+# setup first, bounded, since an iteration takes seconds with propagated clocks
+set setup_iterations [env_or ECO_SETUP_ITERATIONS 400]
+repair_timing -setup -setup_margin 5 -max_iterations $setup_iterations -verbose
+# The hold cells fall under the dont-use pattern *xp*. With BUFx2 alone the
+# tree's hold repair inserted 16,249 buffers and left -124.9 ps at FF (runs 05).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
 
 foreach inst [$block getInsts] {
   set name [$inst getName]

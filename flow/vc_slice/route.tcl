@@ -152,9 +152,11 @@ if {[check_antennas]} {
   error "antenna violations after global route, see $dir/antennas.txt"
 }
 
-# detailed route, on more threads since it takes most of the run time
-set_thread_count 14
-detailed_route -output_drc $dir/drc.rpt -output_maze $dir/maze.log -droute_end_iter 64 -verbose 1
+# Detailed routing takes 10 threads. On 14 it held 37 GB halfway through its
+# first iteration, and on 10 it peaked at 45 GB of the machine's 47 (runs 07).
+set_thread_count 10
+set end_iteration [env_or ROUTE_END_ITER 64]
+detailed_route -output_drc $dir/drc.rpt -output_maze $dir/maze.log -droute_end_iter $end_iteration -verbose 1
 check_antennas -report_file $dir/antennas_routed.txt
 global_connect
 

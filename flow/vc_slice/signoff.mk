@@ -21,9 +21,11 @@ signoff:
 	echo "make signoff: every step passed"
 
 # exit 0 for SIGNOFF PASS and OPEN, 1 for FAIL, 2 for ERROR
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-run:
 	@mkdir -p $(CHECKS)
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j 4 2>&1 | tee $(CHECKS)/signoff.log; exit $${PIPESTATUS[0]}
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff.log; exit $${PIPESTATUS[0]}
 
 # the targets that signoff doesn't measure, on the database that it judged
 check-targets:
