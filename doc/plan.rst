@@ -103,9 +103,9 @@ A message carries the port, transaction ID, line, slice select bits, element, st
 
 The miss unit handles a message as the first matching row says.
 
-==== ================================================= ==============================================================================
+==== ================================================== ===================================================================================
 row  message                                            action
-==== ================================================= ==============================================================================
+==== ================================================== ===================================================================================
 1    store that hit                                     write-through only
 2    flagged                                            write-through if a store, then the replay queue; never allocates
 3    matches a frozen entry, or one with replays queued write-through if a store, then the replay queue; the entry now has replays queued
@@ -114,7 +114,7 @@ row  message                                            action
 6    store matching an entry                            write-through and a new store-merge slot for (entry, element)
 7    load matching no entry                             allocates a free entry, queues the line read, recorded as target 0, credit returned
 8    store matching no entry                            write-through only
-==== ================================================= ==============================================================================
+==== ================================================== ===================================================================================
 
 A message that needs a resource that is not free (a memory request queue entry, a free miss entry, a store-merge slot or a replay queue entry) waits. The memory request queue holds eight requests and keeps line reads and write-through stores in the order they were queued. A line read carries the first element of its line, its slice select bits and the entry number as its ID.
 
@@ -212,6 +212,22 @@ The standard-cell rails run on M1 and M2 at the row pitch. Power straps run nort
 The supply is fed at modeled bumps. Each rail has its own lattice of 50 um, and the two lattices are offset by half a pitch in both directions, so a VDD and a VSS site stand 35 um apart. Each bump is modeled as points on the M9 straps under a 16 um pad, three along each strap. The lattices are anchored on the sensor, which sits midway between one VDD and one VSS site. The bump script writes the points into the ``[power]`` table of the sign-off configuration. A pad that overhangs the core edge keeps the points that land on the core's straps, so the floorplan of runs 04 has 24 VDD sites with 110 points and 24 VSS sites with 121 points.
 
 The load is 16 x 1.8 mW + 8 x 0.6 mW = 33.6 mW in the SRAMs and 0.21 mW in the sensor, plus the logic's power from the workload simulation. The static drop must stay within 3% on each rail, and within 1% at the sensor's supply pins.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 3411c22, whose last change copied the reset synchronizers' output stage (``stage2_bulk``). Every later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit and in the run record that shows it. Three changes have such reasons and are open:
+
+=================================================== ==================================================
+change                                              reason
+=================================================== ==================================================
+clock-gate enables from the lookup stage's valid    review R4-1; gate enables miss setup by up to
+and slot select, with the hit decision on the data  244 ps after the clock tree (runs 05)
+side
+a registered copy of the walk select in each bank   review R4-2
+copies of each port's ``replay_held`` register,     runs 07: the register reaches the banks through
+one for each bank that it reaches                   four buffers and misses setup by 168 ps
+=================================================== ==================================================
 
 Unit interfaces
 ---------------

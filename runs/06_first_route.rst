@@ -29,17 +29,17 @@ Global route with 0.25 on M2 and 0.1 above ended without overflow:
 
 Guides crossing each cut of the floorplan against the tracks along it (the sensor line is the vertical line through the sensor, across the crossbar band):
 
-============ ======= ======= ======= =======
-cut          M2/M3   M4/M5   M6/M7   all
-============ ======= ======= ======= =======
-centre, band 36.0%   55.9%   50.0%   46.2%
-centre, array 1.0%   0.6%    30.8%   8.3%
-sensor       61.3%   50.6%   39.9%   52.4%
-mouth 0      48.5%   21.1%   0.7%    28.0%
-mouth 1      71.0%   42.9%   7.8%    46.5%
-mouth 2      68.4%   57.5%   9.8%    50.6%
-mouth 3      61.0%   22.6%   2.0%    34.2%
-============ ======= ======= ======= =======
+============= ======= ======= ======= =======
+cut           M2/M3   M4/M5   M6/M7   all
+============= ======= ======= ======= =======
+centre, band  36.0%   55.9%   50.0%   46.2%
+centre, array  1.0%   0.6%    30.8%   8.3%
+sensor        61.3%   50.6%   39.9%   52.4%
+mouth 0       48.5%   21.1%   0.7%    28.0%
+mouth 1       71.0%   42.9%   7.8%    46.5%
+mouth 2       68.4%   57.5%   9.8%    50.6%
+mouth 3       61.0%   22.6%   2.0%    34.2%
+============= ======= ======= ======= =======
 
 Timing at global-route parasitics, before any repair:
 
