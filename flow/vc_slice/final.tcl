@@ -9,9 +9,12 @@ set dir $build_dir/final
 file mkdir $dir
 
 # fill
+# each threshold flavour's rows take their own fill (DPL-0050)
 set fill_cells {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${name}_ASAP7_75t_R
+foreach vt $vt_flavours {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 global_connect
