@@ -22,17 +22,21 @@ view.load_layout(gds_file, True)
 view.load_layer_props(layer_props)
 view.max_hier()
 
-# M8 and M9 and the cell outlines cover the die, so the picture shows the
-# wiring below them
-hidden = {80, 85, 90, 95, 235}
+# signal wiring only, one solid colour a layer (cell layers and the grid on
+# M8 and M9 would cover it)
+colours = {20: 0x3060c0, 30: 0x30a050, 40: 0xd08020, 50: 0xc03030, 60: 0x8040a0, 70: 0x202020}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    if properties.source_layer in hidden:
+    if properties.source_layer in colours and properties.source_datatype == 0:
+        properties.fill_color = colours[properties.source_layer]
+        properties.frame_color = colours[properties.source_layer]
+        properties.dither_pattern = 0
+    else:
         properties.visible = False
-        view.set_layer_properties(layer, properties)
+    view.set_layer_properties(layer, properties)
     layer.next()
 
 view.zoom_fit()
-view.save_image(png_file, 1000, 625)
+view.save_image(png_file, 1600, 1000)
 print(f"wrote {png_file}")
