@@ -248,7 +248,7 @@ Two later changes were reviewed by a reviewer who had only the requirements and 
    * - R4-7
      - The first stage of each reset synchronizer now feeds two flops. Sign-off's reset and synchroniser schemes may require every stage but the last to feed only the next flop.
      - minor
-     - Open until the crossings check runs on the routed netlist. If it rejects the branch, two independent synchronizers from each pin give the same behaviour.
+     - Confirmed: the crossings check of the whole run in runs 07 fails ``reset/rst_n`` because each first stage feeds ``stage2`` and ``stage2_bulk``. Open. Two independent synchronizers can release a cycle apart, so the planned RTL change keeps one two-flop synchronizer and splits the copies behind its second stage, one cycle later.
      - sign-off crossings
    * - R4-8
      - The interface promises every core ready and valid low from the moment ``rst_n`` falls but gives no bound, and static timing stops at the flops' clear pins, so neither a check nor the bench can measure it.
@@ -287,8 +287,9 @@ R3-3                                      open by decision: the workload's bases
 R3-10, R3-12                              no test (specification text only, and a hit-rate effect)
 DR-10                                     open: the floorplan check reports the band on the first placed design, not yet read against the miss unit's region
 DR-11                                     global route of the netlist of runs 04 ends without overflow, the sensor line at 52% of its tracks (runs 06); detailed routing not yet read
-DR-12                                     open: the ir check has not run on a database with the grid
-R4-1 to R4-5, R4-7 to R4-9                open: clock tree skew, reset crossing structure and bounds (see the review of the reset split)
+DR-12                                     ir check run on the final database (runs 07): 12.5% on VDD and 14.0% on VSS, worst at the SRAMs, against 3%; sensor pins 0.46% and 0.98%; open
+R4-1 to R4-5, R4-8, R4-9                  open: clock tree skew and bounds; sign-off of runs 07 fails slack and clocks (see the review of the reset split)
+R4-7                                      confirmed by the crossings check of runs 07; open, RTL change listed under the RTL freeze
 R4-6                                      specification reworded; no forced bench case
 R4-10                                     bench run passes with resets of at least 20 cycles (``--only bench`` on fd9b936)
 ========================================= ================================================================

@@ -216,7 +216,7 @@ The load is 16 x 1.8 mW + 8 x 0.6 mW = 33.6 mW in the SRAMs and 0.21 mW in the s
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 3411c22, whose last change copied the reset synchronizers' output stage (``stage2_bulk``). Every later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit and in the run record that shows it. Three changes have such reasons and are open:
+The RTL is frozen as of commit 3411c22, whose last change copied the reset synchronizers' output stage (``stage2_bulk``). Every later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit and in the run record that shows it. Four changes have such reasons and are open:
 
 =================================================== ==================================================
 change                                              reason
@@ -227,6 +227,8 @@ side
 a registered copy of the walk select in each bank   review R4-2
 copies of each port's ``replay_held`` register,     runs 07: the register reaches the banks through
 one for each bank that it reaches                   four buffers and misses setup by 168 ps
+``stage2_bulk`` fed from ``stage2`` through a third  review R4-7; the crossings check of runs 07 fails
+flop, with the port gates on an equal third flop    each first stage that feeds two flops
 =================================================== ==================================================
 
 Unit interfaces

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of sign-off that decided something. Slacks are at the SS corner unless the row says otherwise, in ps. The records beside this table give the tool's lines, the diagnosis and what followed.
+Each row is one run of the flow or of sign-off that decided something. ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, written by ``signoff run --record`` (``make signoff-run SIGNOFF_FLAGS=--record``); its record check compares later runs with them. Slacks are at the SS corner unless the row says otherwise, in ps. The records beside this table give the tool's lines, the diagnosis and what followed.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +96,23 @@ Each row is one run of the flow or of sign-off that decided something. Slacks ar
      - not run
      - not read
      - 1,294 s and 1,336 s, exit 0; signoff --early: sdc 23/23, constrained 19/19, exceptions 3/3, placement 2/2
+   * - detailed route, one iteration; final, GDS, whole signoff run
+     - 8e8e28a (route), 381e89e (final)
+     - GDS
+     - -396.0 (signoff, SS)
+     - -530,300 (signoff, SS)
+     - -124.1 (FF)
+     - 0 (global route)
+     - 82,534 router markers; XXDRC
+     - 31,256
+     - 07_route_and_first_signoff.rst
+   * - hold repair with the hold cells (trial on the tree before repair)
+     - b293bbd
+     - clock tree and hold repair
+     - -215.6
+     - -292,697
+     - -70.7 (FF)
+     - not run
+     - not run
+     - 4.6% over the tree
+     - 07_route_and_first_signoff.rst

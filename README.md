@@ -2,19 +2,21 @@
 
 Silverton-VC is one slice of the shared vector cache of an eight-core vector processor: 32 KB in eight 2-way sub-banks, four request ports from the network stop on the south edge, write-through stores, a miss-handling unit that merges and forwards, a register ring and a thermal sensor. It is implemented flat on ASAP7 as `vc_slice`, at 1.0625 GHz, with 24 SRAM macros and the sensor as a black box.
 
-![placed vc_slice](doc/layout.png)
+![routed vc_slice](doc/layout.png)
 
-The picture is the placed design of runs/04 (make placed-picture): SRAMs in blue across the north, bank logic green, the miss unit orange, the ports and crossbars yellow, the ring node and counters magenta, and the sensor with its halo in the band. Grey cells lost their unit's name in flat synthesis.
+The picture is the routed design of runs/07 (make picture), drawn from the GDS with the signal layers only: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 black. The SRAM columns across the north carry only M5 to M7 over them, the four logic channels between the columns hold the bank logic, and the sensor is the clear block in the crossbar band.
 
-The design is **not signed off**. It has been taken through placement, the clock tree and global routing (runs 04 to 06), and detailed routing was started. The placement meets timing with ideal clocks, but the first clock tree spreads register latency over 400 ps, which breaks setup and hold (review R4-1 to R4-4). No final database or GDS exists yet, so the whole `signoff run` has not been run and `signoff/pending` is still empty.
+The design is **not signed off**. It has been taken through every stage to a GDS and a whole `signoff run` (runs/07): 19 checks pass, and structure, crossings, routing, ir, drc, lvs, slack, clocks and electrical fail. Detailed routing was stopped after its first iteration with 82,534 violations, so the GDS has shorts and the layout checks that read wires fail. Every failing check stands in `signoff/pending` with its figure and cause. Setup misses by 396 ps at SS and hold by 124 ps at FF, from the clock tree's skew, a hold repair with buffers only and a few high-fanout control registers (runs/07).
+
+The RTL is frozen as of commit 3411c22. A later change needs a reason from a report, a review finding or a failing test; the four open changes and their reasons are listed in the specification (RTL freeze).
 
 ## Targets
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | placed, ideal clocks: WNS -41.8 ps, TNS -2.4 ns (within the 5% mark); after the clock tree -244 ps | runs/04, runs/05 (b293bbd) |
-| hold at FF, 8 ps uncertainty | no negative slack | after the clock tree and 16,249 hold buffers: -123.5 ps, TNS -59.8 ns | runs/05 (b293bbd) |
-| clock tree | within the 60 ps clock slew, skew in the budgets | register latency 212 to 612 ps at SS; balancing the gated subtrees is open | runs/05 (b293bbd) |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | sign-off: WNS -396 ps, 5,496 of 45,861 endpoints, TNS -530 ns; placed with ideal clocks -41.8 ps | runs/07 (381e89e), runs/04 |
+| hold at FF, 8 ps uncertainty | no negative slack | sign-off: -124.1 ps, 2,834 endpoints; with the hold cells allowed, a trial repair on the tree reached -70.7 ps with 8,072 cells | runs/07 |
+| clock tree | within the 60 ps clock slew, skew in the budgets | sign-off: clock slew 190 ps at TT on 111 pins, port register skew 95 ps at SS against 47 ps; register latency 335 to 639 ps at SS | runs/07 (381e89e) |
 | ring clock, asynchronous, 120 ps uncertainty | 4 ns | constrained; the core reset state crossing meets its 941 ps bound at placement (+602 ps) | runs/04 |
 | port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; fail after the clock tree through the skew (review R4-4) | doc/design_review.rst |
 | hit latency | at most 6 cycles | 5 cycles | bench `test=latency` (fd9b936) |
@@ -25,11 +27,11 @@ The design is **not signed off**. It has been taken through placement, the clock
 | SLVT share | at most 35% of cells | 12.0% at synthesis | runs/04 (3411c22) |
 | scan | 16 chains within 5% | 15 chains of 1,372 flops and one of 1,371 | runs/04 |
 | size | about 50,000 placed cells | 106,820 synthesized at 16 entries, the smallest legal size | runs/01, runs/04 |
-| signals M1 to M7, grid M8 and M9 | | global route on M2 to M7 without overflow; detailed routing not yet read | runs/06 |
-| static IR drop | 3% per rail, 1% at the sensor pins | not run (needs the final database) | |
-| DRC, LVS, sign-off | SIGNOFF PASS | not run: no final database yet | |
+| signals M1 to M7, grid M8 and M9 | | signals on M2 to M7, 1,296,952 um; detailed routing stopped after its first iteration with 82,534 violations | runs/07 (8e8e28a) |
+| static IR drop | 3% per rail, 1% at the sensor pins | 12.5% on VDD and 14.0% on VSS, worst at SRAMs in the array; sensor pins 0.46% and 0.98% | runs/07 (381e89e) |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; structure, crossings, routing, ir, drc, lvs, slack, clocks and electrical fail (4,193 shorts in LVS) | runs/07 (381e89e) |
 
-Function checks (`signoff run --only bench,coverage,mutants` on the bench of c761da4): bench 16 of 16 items, lines 877 of 877 and branches 322 of 322, mutants 28 of 30 and 19 of 20 caught. The bench of fd9b936 (resets of at least 20 cycles) passed `--only bench`.
+Function checks of the whole run: bench 16 of 16 runs, lines 877 of 877 and branches 322 of 322, mutants 28 of 30 and 19 of 20 caught, and the bench passes on the final netlist (gatesim 24 of 24). The final netlist is proved equal to the synthesized one (equiv) and to the RTL (rtl). The structure failure of that run (12 response payload bits that the specification ties low) has an `[[allow]]` entry since, and `--only structure` passes.
 
 ## Using it
 
@@ -37,8 +39,9 @@ Function checks (`signoff run --only bench,coverage,mutants` on the bench of c76
 | --- | --- |
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan with power grid, global placement, scan stitch and detailed placement |
-| `make cts route final gds` | clock tree with hold repair, routing, final database with fill and extraction, and the GDS |
-| `make signoff` | everything to the GDS, the whole `signoff run`, and the project's own checks: scan shift through all 16 chains, a four-state reset simulation of the final netlist, and the targets that sign-off does not measure (utilization, outline, SLVT share, sensor halo and drop, chain balance, pin order, routing layers), each with its bad-input case |
+| `make cts route final gds` | clock tree with hold repair, routing, final database with fill and extraction, and the GDS; `ROUTE_END_ITER` sets the last detailed-routing iteration (default 64; runs/07 used 0) |
+| `make eco` | setup and hold repair on the final database's extracted parasitics, with the hold cells, and an incremental route (not yet run) |
+| `make signoff` | everything to the GDS, the whole `signoff run`, and the project's own checks: scan shift through all 16 chains, a four-state reset simulation of the final netlist, and the targets that sign-off does not measure (utilization, outline, SLVT share, sensor halo and drop, chain balance, pin order, routing layers), each with its bad-input case; not yet run end to end from a clean checkout (runs/07 ran its steps one by one) |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
 
 Stage databases are written to `build/vc_slice/<stage>/`. A stage reruns only when the content of its inputs changes.
