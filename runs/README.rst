@@ -103,7 +103,7 @@ Each row is one run of the flow or of sign-off that decided something. ``runs/si
      - -530,300 (signoff, SS)
      - -124.1 (FF)
      - 0 (global route)
-     - 82,534 router markers; XXDRC
+     - 82,534 router markers; drc 18 of 21 rule items fail
      - 31,256
      - 07_route_and_first_signoff.rst
    * - hold repair with the hold cells (trial on the tree before repair)

@@ -73,6 +73,11 @@ report_corners cts_before_repair
 # about 5 s, and 20 minutes moved the worst slack from -271 to -248 ps,
 # because the tree's register latency spreads over 380 ps (runs 05).
 
+# The hold cells fall under the dont-use pattern *xp*. With BUFx2 alone hold
+# repair took 16,249 buffers and left -123.5 ps at FF; with the RVT hold cells
+# 8,072 and -70.7 ps (runs 07).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
 # Hold is repaired 15 ps past zero because flat timing at the top reads a
 # block's hold a few ps worse than the block alone.
 repair_timing -hold -hold_margin 15 -verbose
