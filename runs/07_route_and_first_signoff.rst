@@ -6,16 +6,16 @@ The global-routed database of runs 06 (``grt``, saved by the route stage of c0d9
 Detailed routing
 ----------------
 
-Three detailed-routing runs were made from the same ``grt`` database on 10 threads.
+Three detailed-routing runs were made from the same ``grt`` database on 10 threads, each with the route stage's detailed-routing commands and the end iteration given.
 
 =============================== ============================================================
 run                             outcome
 =============================== ============================================================
-64 iterations                   first iteration 61 minutes, 82,534 violations; second
+``-droute_end_iter 64``         first iteration 61 minutes, 82,534 violations; second
                                 iteration at 10% after 9 minutes; stopped
-``ROUTE_END_ITER=1``            the router ran iterations 0 and 1 (an end iteration of N
+``-droute_end_iter 1``          the router ran iterations 0 and 1 (an end iteration of N
                                 runs N + 1 iterations); stopped at 10% of iteration 1
-``ROUTE_END_ITER=0``            one iteration, 58 minutes, the same 82,534 violations;
+``-droute_end_iter 0``          one iteration, 58 minutes, the same 82,534 violations;
                                 database saved
 =============================== ============================================================
 
@@ -37,7 +37,7 @@ Violations after the first iteration, by type and layer:
    Total wire length = 1296952 um.
    Total number of vias = 1669446.
 
-Where they lie (bins of 23.9 by 29.9 um, north at the top, the SRAM array in the top three rows):
+The router's report file lists 49,726 markers. Where they lie (bins of 23.9 by 29.9 um, north at the top, the SRAM array in the top three rows):
 
 .. code-block:: text
 
@@ -95,7 +95,7 @@ SS setup WNS, TNS         -244.0 ps, -263.6 ns -215.6 ps, -292.7 ns
 run time                  not recorded         1,244 s on 4 threads
 ========================= ==================== ====================
 
-The remaining hold misses at FF (489 endpoints) are scan inputs in the ring domain, where the 120 ps clock uncertainty applies to hold (``u_ring_node.counter_copy[65]/SI`` at -70.7 ps behind one HB4xp67), and bank registers up to -49.9 ps. The clock stage will take the hold cells in the next pass; this run's database still has the BUFx2 repair.
+The remaining hold misses at FF (489 endpoints) are scan inputs in the ring domain, where the 120 ps clock uncertainty applies to hold (``u_ring_node.counter_copy[65]/SI`` at -70.7 ps behind one HB4xp67), and bank registers up to -49.9 ps. The clock stage takes the hold cells from commit 87353eb on. The database of this run was built before that and still has the BUFx2 repair.
 
 Final stage and GDS
 -------------------
@@ -165,9 +165,9 @@ The timing miss in detail:
 
 The structure failure is a missing entry: status bits 7 to 5 of every response are specified as never set (Silverton-VC interface, responses), so the three top payload bits of each response port are tied low. The configuration now lists them under ``[[allow]]``, and ``signoff run --only structure`` then passed 7 of 7 items. Every other failure stands in ``signoff/pending`` with its figure and cause. The run wrote its figures to ``runs/signoff.csv`` (``--record``).
 
-The drop is not spread evenly. The SRAMs of banks 2, 3, 6 and 7 read 0.696 V, those of banks 0, 1, 4 and 5 0.61 to 0.69 V, and 32,512 cells read more than 3% of VDD drop, all of them in the array region (above y = 90 um). The logic in the band stays within 3%. The grid's connection in the array region is the next thing to trace. At the sensor the drop is 0.46% on VDD and 0.98% on VSS, within the 1% target.
+The drop is not spread evenly. The SRAMs of banks 2, 3, 6 and 7 read 0.696 V, those of banks 0, 1, 4 and 5 0.61 to 0.69 V, and 32,512 cells read more than 3% of VDD drop, all of them in the array region (above y = 90 um). The logic in the band stays within 3%. The SRAMs' supply pins are M4 bars across the macro, joined to the M9 straps by via stacks where the straps cross them, and the channel rows take their supply from M2 rails through single-cut stacks. Which of these carries the drop has not been traced yet. At the sensor the drop is 0.46% on VDD and 0.98% on VSS, within the 1% target.
 
-The project's own checks ran on the same database (``make check-targets check-scan check-gate-sim`` and their bad-input cases): the scan shift passed all 16 chains, the four-state reset simulation found all 12 control outputs known from 8 cycles after both resets, and 24 of the 25 target checks passed. The one that failed, ``sensor_routing``, found one M5 wire of net ``_072178_`` over the sensor's halo, a first-iteration routing violation, and stands in ``signoff/pending`` under ``targets/sensor_routing``. XXBAD
+The project's own checks ran on the same database (``make check-targets check-scan check-gate-sim`` and their bad-input cases): the scan shift passed all 16 chains, the four-state reset simulation found all 12 control outputs known from 8 cycles after both resets, and 24 of the 25 target checks passed. The one that failed, ``sensor_routing``, found one M5 wire of net ``_072178_`` over the sensor's halo, a first-iteration routing violation, and stands in ``signoff/pending`` under ``targets/sensor_routing``. With that row in place, ``make check-targets`` reports it open and exits 0. The bad-input cases of the target check all failed as they must; those of the scan and reset simulations were still running at the end of the session and are not read here.
 
 Not done in this run: detailed routing past its first iteration, the ECO stage (changed to free the hold cells, not yet run), and ``make signoff`` end to end from a clean checkout.
 
