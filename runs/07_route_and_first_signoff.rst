@@ -167,7 +167,7 @@ The structure failure is a missing entry: status bits 7 to 5 of every response a
 
 The drop is not spread evenly. The SRAMs of banks 2, 3, 6 and 7 read 0.696 V, those of banks 0, 1, 4 and 5 0.61 to 0.69 V, and 32,512 cells read more than 3% of VDD drop, all of them in the array region (above y = 90 um). The logic in the band stays within 3%. The pattern follows the VDD bumps. The SRAMs' supply pins are M4 bars across the macro, joined by via stacks to the two M9 straps that cross each way SRAM (104 stacks on VDD for most, 52 for the way-0 SRAMs of banks 1 and 5, read from the final database). The M8 straps are drawn over the standard-cell rails, so no strap on M5 to M8 crosses an SRAM (over ``u_bank_5.u_way0.u_ram`` the final database holds only the stacks' landing pads), and an SRAM's current leaves along its own M9 straps. The way SRAMs of banks 2, 3, 6 and 7 lie under a VDD bump column (x = 78 to 86, 126 to 134, 222 to 230 and 278 um), and those of banks 0, 1, 4 and 5 lie between columns, so their current crosses to a bump through the thin M4 bars and the channel rails. The VSS lattice is offset by half a pitch, and there the worst SRAM is in bank 6. M8 straps across the array, joined to the M9 straps and to the SRAMs' bars, are the planned fix. This reading comes from the pattern and the via counts, and has not been confirmed by a rerun of the ir check. At the sensor the drop is 0.46% on VDD and 0.98% on VSS, within the 1% target.
 
-The project's own checks ran on the same database (``make check-targets check-scan check-gate-sim`` and their bad-input cases): the scan shift passed all 16 chains, the four-state reset simulation found all 12 control outputs known from 8 cycles after both resets, and 24 of the 25 target checks passed. The one that failed, ``sensor_routing``, found one M5 wire of net ``_072178_`` over the sensor's halo, a first-iteration routing violation, and stands in ``signoff/pending`` under ``targets/sensor_routing``. With that row in place, ``make check-targets`` reports it open and exits 0. The bad-input cases of the target check all failed as they must; those of the scan and reset simulations were still running at the end of the session and are not read here.
+The project's own checks ran on the same database (``make check-targets check-scan check-gate-sim`` and their bad-input cases): the scan shift passed all 16 chains, the four-state reset simulation found all 12 control outputs known from 8 cycles after both resets, and 24 of the 25 target checks passed. The one that failed, ``sensor_routing``, found one M5 wire of net ``_072178_`` over the sensor's halo, a first-iteration routing violation, and stands in ``signoff/pending`` under ``targets/sensor_routing``. With that row in place, ``make check-targets`` reports it open and exits 0. Every bad-input case (seven for the target check, one each for the scan shift, the reset simulation and the floorplan check) was caught, so each of these make targets exited 0.
 
-Not done in this run: detailed routing past its first iteration, the ECO stage (changed to free the hold cells, not yet run), and ``make signoff`` end to end from a clean checkout.
+Not done in this run: detailed routing past its first iteration, the ECO stage (changed to free the hold cells, not yet run), and ``make signoff`` end to end from a clean checkout. Its steps were run one by one on the databases above; rebuilding them needs ``ROUTE_END_ITER=0``.
 
