@@ -18,13 +18,13 @@ The RTL is frozen as of commit 3411c22. A later change needs a reason from a rep
 | hold at FF, 8 ps uncertainty | no negative slack | sign-off: -124.1 ps, 2,834 endpoints; with the hold cells allowed, a trial repair on the tree reached -70.7 ps with 8,072 cells | runs/07 |
 | clock tree | within the 60 ps clock slew, skew in the budgets | sign-off: clock slew 190 ps at TT on 111 pins, port register skew 95 ps at SS against 47 ps; register latency 335 to 639 ps at SS | runs/07 (381e89e) |
 | ring clock, asynchronous, 120 ps uncertainty | 4 ns | constrained; the core reset state crossing meets its 941 ps bound at placement (+602 ps) | runs/04 |
-| port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; fail after the clock tree through the skew (review R4-4) | doc/design_review.rst |
+| port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; sign-off: 109 of 5,099 port registers are clocked more than 47 ps from their clock's mean arrival (up to 95 ps at SS), and 114 outputs miss setup by up to 41 ps | runs/07 (381e89e) |
 | hit latency | at most 6 cycles | 5 cycles | bench `test=latency` (fd9b936) |
 | four unit-stride hit streams | at least 3.2 elements a cycle | 3.981 | bench `test=workload` (fd9b936) |
 | miss bandwidth in proportion to the entries | 16 / 172 = 0.093 lines a cycle | 0.0915 | bench `test=bandwidth` (fd9b936) |
 | outline | 1.6:1, long side south | 287.28 x 179.55 um (51,581 um2) | runs/04 (3411c22) |
 | starting utilization | 53% | 53.3% at synthesis | runs/04 (3411c22) |
-| SLVT share | at most 35% of cells | 12.0% at synthesis | runs/04 (3411c22) |
+| SLVT share | at most 35% of cells | 12.8% of 130,051 cells in the final database | runs/07 (381e89e) |
 | scan | 16 chains within 5% | 15 chains of 1,372 flops and one of 1,371 | runs/04 |
 | size | about 50,000 placed cells | 106,820 synthesized at 16 entries, the smallest legal size | runs/01, runs/04 |
 | signals M1 to M7, grid M8 and M9 | | signals on M2 to M7, 1,296,952 um; detailed routing stopped after its first iteration with 82,534 violations | runs/07 (8e8e28a) |
