@@ -82,20 +82,22 @@ The same tree was rebuilt by the clock stage of b293bbd and saved before hold re
 Hold repair with the hold cells
 -------------------------------
 
-The tree's hold repair uses BUFx2 only, because the platform's dont-use pattern ``*xp*`` also bars the hold cells HB1xp67 to HB4xp67. The same repair with the RVT hold cells allowed was run on the database before hold repair:
+The tree's hold repair uses BUFx2 only, because the platform's dont-use pattern ``*xp*`` also bars the hold cells HB1xp67 to HB4xp67. The same repair with the RVT hold cells allowed was tried on the database before hold repair, and then run as the clock stage of 87353eb at the end of the session:
 
-========================= ==================== ====================
-                          BUFx2 only (runs 05) hold cells allowed
-========================= ==================== ====================
-hold buffers inserted     16,249               8,072
-area added                3.9%                 4.6%
-FF hold WNS, TNS          -123.5 ps, -59.8 ns  -70.7 ps, -13.7 ns
-SS hold WNS               -93.7 ps             -16.3 ps
-SS setup WNS, TNS         -244.0 ps, -263.6 ns -215.6 ps, -292.7 ns
-run time                  not recorded         1,244 s on 4 threads
-========================= ==================== ====================
+========================= ==================== ==================== ====================
+                          BUFx2 only (runs 05) hold cells, trial    hold cells, stage
+========================= ==================== ==================== ====================
+hold cells in the result  16,249 BUFx2         not counted          13,318 HB4xp67
+area added                3.9%                 4.6%                 4.5%
+FF hold WNS, TNS          -123.5 ps, -59.8 ns  -70.7 ps, -13.7 ns   -74.1 ps, -14.1 ns
+SS hold WNS               -93.7 ps             -16.3 ps             -44.8 ps
+SS setup WNS, TNS         -244.0 ps, -263.6 ns -215.6 ps, -292.7 ns -243.7 ps, -235.3 ns
+run time                  not recorded         1,244 s on 4 threads about 20 min on 8
+========================= ==================== ==================== ====================
 
-The remaining hold misses at FF (489 endpoints) are scan inputs in the ring domain, where the 120 ps clock uncertainty applies to hold (``u_ring_node.counter_copy[65]/SI`` at -70.7 ps behind one HB4xp67), and bank registers up to -49.9 ps. The clock stage takes the hold cells from commit 87353eb on. The database of this run was built before that and still has the BUFx2 repair.
+The repair's own summary line is no count of cells here: it reported 8,072 inserted buffers in the trial and 281 in the stage, while the stage's database holds 13,318 HB4xp67 cells (``cell_usage.txt``), and its core cell count fell from 130,031 to 127,107. The stage figures come after detailed placement, the trial's before it.
+
+The remaining hold misses at FF (489 endpoints) are scan inputs in the ring domain, where the 120 ps clock uncertainty applies to hold (``u_ring_node.counter_copy[65]/SI`` at -70.7 ps behind one HB4xp67), and bank registers up to -49.9 ps. The routed database of this run was built before 87353eb and still has the BUFx2 repair. The clock stage database now in the build folder is the 87353eb one, so the route and final stages of runs 07 are out of date against it.
 
 Final stage and GDS
 -------------------

@@ -106,13 +106,13 @@ Each row is one run of the flow or of sign-off that decided something. ``runs/si
      - 82,534 router markers; drc 18 of 21 rule items fail
      - 31,256
      - 07_route_and_first_signoff.rst
-   * - hold repair with the hold cells (trial on the tree before repair)
-     - b293bbd
+   * - clock stage with the hold cells (13,318 HB4xp67)
+     - 87353eb
      - clock tree and hold repair
-     - -215.6
-     - -292,697
-     - -70.7 (FF)
+     - -243.7
+     - -235,265
+     - -74.1 (FF)
      - not run
      - not run
-     - 4.6% over the tree
+     - 4.5% over the tree
      - 07_route_and_first_signoff.rst

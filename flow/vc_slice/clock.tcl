@@ -75,7 +75,7 @@ report_corners cts_before_repair
 
 # The hold cells fall under the dont-use pattern *xp*. With BUFx2 alone hold
 # repair took 16,249 buffers and left -123.5 ps at FF; with the RVT hold cells
-# 8,072 and -70.7 ps (runs 07).
+# 13,318 cells and -74.1 ps (runs 07).
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 # Hold is repaired 15 ps past zero because flat timing at the top reads a

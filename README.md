@@ -15,7 +15,7 @@ The RTL is frozen as of commit 3411c22. A later change needs a reason from a rep
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | sign-off: WNS -396 ps, 5,496 of 45,861 endpoints, TNS -530 ns; placed with ideal clocks -41.8 ps | runs/07 (381e89e), runs/04 |
-| hold at FF, 8 ps uncertainty | no negative slack | sign-off: -124.1 ps, 2,834 endpoints; with the hold cells allowed, a trial repair on the tree reached -70.7 ps with 8,072 cells | runs/07 |
+| hold at FF, 8 ps uncertainty | no negative slack | sign-off: -124.1 ps, 2,834 endpoints; with the hold cells allowed the clock stage of 87353eb reaches -74.1 ps with 13,318 HB4xp67 cells | runs/07 |
 | clock tree | within the 60 ps clock slew, skew in the budgets | sign-off: clock slew 190 ps at TT on 111 pins, port register skew 95 ps at SS against 47 ps; register latency 335 to 639 ps at SS | runs/07 (381e89e) |
 | ring clock, asynchronous, 120 ps uncertainty | 4 ns | constrained; the core reset state crossing meets its 941 ps bound at placement (+602 ps) | runs/04 |
 | port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; sign-off: 109 of 5,099 port registers are clocked more than 47 ps from their clock's mean arrival (up to 95 ps at SS), and 114 outputs miss setup by up to 41 ps | runs/07 (381e89e) |
