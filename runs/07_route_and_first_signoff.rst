@@ -97,7 +97,7 @@ run time                  not recorded         1,244 s on 4 threads about 20 min
 
 The repair's own summary line is no count of cells here: it reported 8,072 inserted buffers in the trial and 281 in the stage, while the stage's database holds 13,318 HB4xp67 cells (``cell_usage.txt``), and its core cell count fell from 130,031 to 127,107. The stage figures come after detailed placement, the trial's before it.
 
-The remaining hold misses at FF (489 endpoints) are scan inputs in the ring domain, where the 120 ps clock uncertainty applies to hold (``u_ring_node.counter_copy[65]/SI`` at -70.7 ps behind one HB4xp67), and bank registers up to -49.9 ps. The routed database of this run was built before 87353eb and still has the BUFx2 repair. The clock stage database now in the build folder is the 87353eb one, so the route and final stages of runs 07 are out of date against it.
+The remaining hold misses at FF in the trial (489 endpoints) are scan inputs in the ring domain, where the 120 ps clock uncertainty applies to hold (``u_ring_node.counter_copy[65]/SI`` at -70.7 ps behind one HB4xp67), and bank registers up to -49.9 ps. The routed database of this run was built before 87353eb and still has the BUFx2 repair. The clock stage database now in the build folder is the 87353eb one, so the route and final stages of runs 07 are out of date against it.
 
 Final stage and GDS
 -------------------
