@@ -158,7 +158,7 @@ A miss stream of one load per line reaches these figures. A unit-stride miss str
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each enters a ``vc_reset_sync`` of non-scan flops with asynchronous clear. Its first two flops (``stage1``, ``stage2``) form the synchronizer, and ``stage2`` feeds two equal output flops: ``stage3`` gates every ready and valid output of the domain, and ``stage3_bulk`` drives the synchronous reset of every other flop. The first stage therefore feeds exactly one flop. The synchronizer asserts both outputs as soon as its pin falls and releases them at the third rising edge of its clock after the pin rises. The gated outputs are low within one period of the domain's clock after the pin falls, so no port completes a transfer at a later edge while the pin is low (interface specification, Resets). All flops but these reset synchronously, because no ASAP7 scan flop has an asynchronous reset. Both output flops take the same ``stage2`` at the same edge, so they release together. The separate gate flop keeps the port gates and the ring's view of the core reset off the buffer tree of about 22,000 synchronous resets, which put the gates 14 buffers deep in the first flow placement. In test mode both synchronizer outputs are held inactive.
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each enters a ``vc_reset_sync`` of non-scan flops with asynchronous clear. Its first two flops (``stage1``, ``stage2``) form the synchronizer, and ``stage2`` feeds equal output flops. ``stage3_bulk`` drives the synchronous reset of every other flop, and ``stage3`` gates every ready and valid output of the domain. In the core domain a third flop, ``stage3_port``, gates the outputs instead, and ``stage3`` drives only the ring's view of the core reset. The first stage therefore feeds exactly one flop. The synchronizer asserts its outputs as soon as its pin falls and releases them at the third rising edge of its clock after the pin rises. The gated outputs are low within one period of the domain's clock after the pin falls, so no port completes a transfer at a later edge while the pin is low (interface specification, Resets). All flops but these reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The output flops take the same ``stage2`` at the same edge, so they release together. The separate gate flops keep the port gates and the ring's view of the core reset off the buffer tree of about 22,000 synchronous resets, which put the gates 14 buffers deep in the first flow placement. In test mode every synchronizer output is held inactive.
 
 A core reset alone clears every core register and invalidates the tags in a 32-cycle walk, one set of every bank a cycle. No request or fill is accepted until the walk ends. The network stop and the memory side are reset with the core, so no response, fill or memory request survives it. In the third cycle of the walk, once the core's request synchronizer has sampled twice, the core copies the ring's held configuration and loads its last-seen request from the synchronized request. A ring read of a counter never waits on the core, and while the core is in reset it returns the last snapshot, marked stale.
 
@@ -180,7 +180,7 @@ configuration                    to clk     held register, toggle request throug
 counter snapshot                 to ring    held register, toggle request and toggle acknowledgement through ``vc_sync``
 ================================ ========== =============================================================
 
-Clock tree. The ``clk`` pin drives a bare wire down the trunk gap to the root buffer at the top of the crossbar band. A spine along the top of the band carries the root's output to two half buffers and from each to two quarter buffers, one at the mouth of each channel, so that every quarter is 72 um plus 35 um of wire from the root. A quarter serves its channel and the part of the band below it. Below a quarter, branch and twig buffers stand at the centroids of groups of about eight, which are found by recursive bisection by count. A leaf is a clock gate or a buffer at the centroid of a compact cluster of register clock pins (at most 28 pins, 100 um of half perimeter and 28 fF of estimated load), and it drives the cluster with no cell between. A clock gate whose registers spread over more than one cluster is cloned with the same enable and test enable, and each clone takes one cluster. Each SRAM clock pin has a leaf buffer of its own in front of the pin, just outside the halo. Every register and SRAM clock pin is therefore exactly six cells below the port (root, half, quarter, branch, twig and leaf), and an SRAM is level with its bank's issue and result registers. The ring clock has a single root buffer at the centroid of its leaves, and the sensor's clock pin has a leaf buffer of its own, as an SRAM's has. Tree cells are LVT. Each takes the smallest size with at most 2.5 fF of estimated load per unit of drive (5 fF for a clock gate), and the sizes are then balanced level by level at SS against the clock's mean arrival, one size step a round, and upsized wherever a load sees more than 50 ps of slew at SS. The bound is 10 ps under the limit because legalization and hold repair move loads after balancing (the trial below used 60 ps). The wires are estimated with M5's resistance and capacitance.
+Clock tree. The ``clk`` pin drives a bare wire down the trunk gap to the root buffer at the top of the crossbar band. A spine along the top of the band carries the root's output to two half buffers and from each to two quarter buffers, one at the mouth of each channel, so that every quarter is 72 um plus 35 um of wire from the root. A quarter serves its channel and the part of the band below it. Below a quarter, branch and twig buffers stand at the centroids of groups of about eight, which are found by recursive bisection by count. A leaf is a clock gate or a buffer at the centroid of a compact cluster of register clock pins (at most 28 pins, 100 um of half perimeter and 28 fF of estimated load), and it drives the cluster with no cell between. A clock gate whose registers spread over more than one cluster is cloned with the same enable and test enable, and each clone takes one cluster. Each SRAM clock pin has a leaf buffer of its own in front of the pin, just outside the halo. Every register and SRAM clock pin is therefore exactly six cells below the port (root, half, quarter, branch, twig and leaf), and an SRAM is level with its bank's issue and result registers. The ring clock's root buffer stands in the core at the ``ring_clk`` pin and drives one hub buffer at the centroid of the ring leaves, which feeds them; the sensor's clock pin has a leaf buffer of its own, as an SRAM's has. With the root at the leaves' centroid (runs 09 and 10) the port drove the whole wire from the west edge, and the root's input saw 416 ps of slew at SS. Tree cells are LVT. Each takes the smallest size with at most 2.5 fF of estimated load per unit of drive (5 fF for a clock gate), and the sizes are then balanced level by level at SS against the clock's mean arrival, one size step a round, and upsized wherever a load sees more than 50 ps of slew at SS. Balancing on means does not bound the spread, so a last pass works from the branches down to the leaves on each cell's earliest and latest sink: a cell whose latest sink lies more than 25 ps after its clock's mean takes a larger size, and one whose earliest lies more than 25 ps before it a smaller one, within the slew bound. The cloned gates' test enables join their original's net, which case analysis holds constant in the functional mode, so the stage's electrical repair lifts the case analysis on ``scan_en`` and ``test_mode`` while it runs. The bound is 10 ps under the limit because legalization and hold repair move loads after balancing (the trial below used 60 ps). The wires are estimated with M5's resistance and capacitance.
 
 The tree's share of the period follows from what a register-to-register path loses to it: the difference between its launch and capture arrivals, and through the 5% derates a tenth of the latency below the last cell that both share. Inside one quarter the shared part (port, root, half and quarter) is about 150 ps at SS.
 
@@ -258,7 +258,7 @@ With the array straps the ir check of sign-off read 1.97% on VDD and 1.84% on VS
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 3411c22, whose last change copied the reset synchronizers' output stage (the copy was named ``stage2_bulk`` there, and ``stage3_bulk`` since). Every later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit and in the run record that shows it. Four changes had such reasons, a fifth follows from the port budgets and a sixth from a failing test of the review of these changes. All six are made, and two of the first are partly taken back after the placement of runs 08 (below).
+The RTL is frozen as of commit 3411c22, whose last change copied the reset synchronizers' output stage (the copy was named ``stage2_bulk`` there, and ``stage3_bulk`` since). Every later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit and in the run record that shows it. Four changes had such reasons, a fifth follows from the port budgets and a sixth from a failing test of the review of these changes. All six are made, and two of the first are partly taken back after the placement of runs 08 (below). Three more follow from the layout of runs 09, and they are made as well.
 
 =================================================== ================================================== ===========
 change                                              reason                                             status
@@ -278,6 +278,14 @@ every output payload, valid and ready from a flop   runs 07: ``mreq_payload`` le
 the held configuration out of the ring reset,       review R5-9; bench ``test=ring_reset_config``      done
 taking its default at the release edge              counted hits made during a ring reset after an
                                                     even number of CONFIG writes
+the entry match formed a cycle early and registered runs 09: the decision stage's gate enables miss    done
+beside ``bus_message``, with a one-hot copy of the  setup from ``bus_message`` and ``bus_bank`` by
+bus bank                                            202.6 ps after the clock tree and 276.3 ps after
+                                                    routing
+a one-hot bank register in each line buffer, in     runs 09: ``g_buffer[1].bank`` starts every worst   done
+place of the 3-bit one                              path of the placement (-62.8 ps, ideal clocks)
+a third output flop in the core's reset             runs 09: the ``fill_ready`` output misses setup by done
+synchronizer (``stage3_port``) for the output gates 32.9 ps from ``stage3``
 =================================================== ================================================== ===========
 
 Every transfer at the ports keeps its cycle, except the first after a reset, which the extra synchronizer flop moves one edge later (interface specification, Resets). The changes are made as follows.
@@ -291,6 +299,9 @@ Every transfer at the ports keeps its cycle, except the first after a reset, whi
 - Each port keeps one copy of ``replay_held`` for each bank, which that bank's arbiter uses for its control decisions, and two more that select the port's head mux, one for each half of the head (Unit interfaces).
 - Every copy carries the keep attribute, and synthesis keeps a register on a keep wire apart from an equal register. The synthesized netlist of 2a67fab at 16 entries (108,445 cells) holds 11 ``replay_held`` flops per port, the walk flops of all eight banks (48) and four flops in each reset synchronizer, ``stage3`` and ``stage3_bulk`` among them. The walk flops of ``vc_slice`` carry no keep and are merged into bank 7's copy, which therefore also drives the walk's next state and the configuration copy.
 - ``mreq_valid``, ``fill_ready`` and ``reqN_ready`` are registered from the next state of their counters and buffers, and pass only their reset gate. ``mreq_payload`` is driven by an output register that takes the memory request queue's next head. ``mreq_ready`` selects only between two values formed from registers, the current head and the entry after it, because the select of the next head failed at this register in the placement of runs 08 (112 endpoints at -110 ps). When the queue holds at most one request, the entry after the head is the message on the miss bus, and an empty queue takes that message as well. The register may then hold a request that was not pushed, while ``mreq_valid`` is low. ``rspN_valid``, ``rspN_payload``, ``ring_out_valid``, ``ring_out_payload`` and ``thermal_alert`` were already driven by flops.
+- The miss unit compares the line of the message being loaded onto the bus with the entries as they will stand after that edge, and registers the result (``bus_match``) with ``bus_message``. An entry allocated at that edge counts as valid with ``bus_line``, and an entry released at it as invalid. The decision stage takes all its match terms from ``bus_match``, so the line compare against every entry no longer lies between the bus register and the gate enables. In every cycle with a message on the bus an assertion compares ``bus_match`` with the match against the current entries, and the testbench fails on any difference. The bus register also takes the select as a one-hot bank (``bus_select``), which picks ``fill_busy`` and drives ``message_pop``, ``retry_bank`` and ``replay_hold``. The binary ``bus_bank`` remains for the replay place.
+- Each line buffer registers its bank one-hot (``bank_select``) when its line loads. The sequencer grant, ``fill_op_valid`` and the ``fill_op`` select, the start checks, ``fill_busy``, ``tag_written`` and the flag of a message read at a tag write all use it. No use of the binary bank is left, so the 3-bit register is removed, and the one-hot register equals no other and needs no keep.
+- The core's reset synchronizer has a third output flop, ``stage3_port``, fed from ``stage2`` and kept, which gates ``mreq_valid``, ``fill_ready``, ``reqN_ready`` and ``rspN_valid``. ``stage3`` then drives only the ring node's view of the core reset, which is the crossing listed under Clocks and crossings. The ring's synchronizer has no such flop, because ``ring_out_valid`` is already the only load of its ``stage3``. The new flop takes ``stage2`` at the same edge as the others, so no reset cycle moves.
 
 Unit interfaces
 ---------------

@@ -114,7 +114,7 @@ module vc_mhu
   logic [BUFFERS-1:0]     buffer_full;
   logic [1:0]             buffer_beat [BUFFERS];
   entry_index_t           buffer_entry [BUFFERS];
-  logic [2:0]             buffer_bank [BUFFERS];
+  logic [BANKS-1:0]       buffer_bank_select [BUFFERS];
   logic [4:0]             buffer_set [BUFFERS];
   logic [21:0]            buffer_tag [BUFFERS];
   logic [127:0]           buffer_data [BUFFERS][4];
@@ -157,7 +157,7 @@ module vc_mhu
 
   always_comb begin
     for (int s = 0; s < BUFFERS; s++) begin
-      sequencer_grant[s] = sequencer_present[s] && fill_op_grant[buffer_bank[s]];
+      sequencer_grant[s] = sequencer_present[s] && |(fill_op_grant & buffer_bank_select[s]);
       tag_read_grant[s] = sequencer_grant[s] && sequencer_kind[s] == FILL_TAG_READ;
       element_grant[s] = sequencer_grant[s] && sequencer_kind[s] == FILL_WRITE;
       tag_write_grant[s] = sequencer_grant[s] && sequencer_kind[s] == FILL_TAG_WRITE;
@@ -186,6 +186,7 @@ module vc_mhu
   logic             bus_valid;
   logic             handled;
   logic [2:0]       bus_bank;
+  logic [BANKS-1:0] bus_select;
   message_t         bus_message;
   logic [BANKS-1:0] candidates;
   logic [BANKS-1:0] pick;
@@ -202,7 +203,7 @@ module vc_mhu
   always_comb begin
     retry_bank = '0;
     if (bus_retry) begin
-      retry_bank[bus_bank] = 1'b1;
+      retry_bank = bus_select;
     end
   end
 
@@ -258,7 +259,7 @@ module vc_mhu
     selected_flag = selected.flagged;
     for (int s = 0; s < BUFFERS; s++) begin
       if (tag_write_grant[s]
-          && selected_bank == buffer_bank[s]
+          && |(select & buffer_bank_select[s])
           && selected.request.address[16:12] == buffer_set[s]
           && selected.request.address[38:17] == buffer_tag[s]) begin
         selected_flag = 1'b1;
@@ -285,16 +286,21 @@ module vc_mhu
     end
   end
 
+  // the entry match is formed a cycle early and registered with the message (see match_next)
+  logic [MHU_ENTRIES-1:0] match_next;
+  logic [MHU_ENTRIES-1:0] bus_match;
+
   always_ff @(posedge bus_clk) begin
     bus_bank <= selected_bank;
+    bus_select <= select;
     bus_message <= selected_copy;
+    bus_match <= match_next;
   end
 
   // entry match
   logic [LINE_BITS-1:0]  bus_line;
   logic [2:0]            bus_element;
   logic                  bus_store;
-  logic [MHU_ENTRIES-1:0] match;
   logic [ENTRY_SPAN-1:0]  match_span;
   logic                  any_match;
   logic                  match_frozen;
@@ -312,16 +318,15 @@ module vc_mhu
     match_index = '0;
     match_full = 1'b0;
     for (int e = 0; e < MHU_ENTRIES; e++) begin
-      match[e] = entry_valid[e] && entry_line[e] == bus_line;
-      if (match[e]) begin
+      if (bus_match[e]) begin
         match_index = match_index | entry_index_t'(e);
         match_full = match_full | entry_count[e][3];
       end
     end
-    match_span = ENTRY_SPAN'(match);
-    any_match = |match;
-    match_frozen = |(match & entry_frozen);
-    match_replays = |(match & entry_replays);
+    match_span = ENTRY_SPAN'(bus_match);
+    any_match = |bus_match;
+    match_frozen = |(bus_match & entry_frozen);
+    match_replays = |(bus_match & entry_replays);
   end
 
   always_comb begin
@@ -380,12 +385,17 @@ module vc_mhu
   // clears the flag at that tag write and the copy on the bus is one cycle late
   logic [BANKS-1:0] fill_busy;
   logic [BANKS-1:0] tag_written;
+  logic [BANKS-1:0] tag_write_banks;
 
   always_comb begin
     fill_busy = tag_written;
+    tag_write_banks = '0;
     for (int s = 0; s < BUFFERS; s++) begin
       if (sequencer_active[s] && sequencer_kind[s] != FILL_TAG_READ) begin
-        fill_busy[buffer_bank[s]] = 1'b1;
+        fill_busy = fill_busy | buffer_bank_select[s];
+      end
+      if (tag_write_grant[s]) begin
+        tag_write_banks = tag_write_banks | buffer_bank_select[s];
       end
     end
   end
@@ -394,17 +404,12 @@ module vc_mhu
     if (reset) begin
       tag_written <= '0;
     end else begin
-      tag_written <= '0;
-      for (int s = 0; s < BUFFERS; s++) begin
-        if (tag_write_grant[s]) begin
-          tag_written[buffer_bank[s]] <= 1'b1;
-        end
-      end
+      tag_written <= tag_write_banks;
     end
   end
 
   assign handled = bus_valid
-                   && !(bus_message.flagged && fill_busy[bus_bank])
+                   && !(bus_message.flagged && |(fill_busy & bus_select))
                    && (!need_mreq || mreq_count != 4'(MREQ_DEPTH))
                    && (!need_replay || replay_room)
                    && (!row_merge || merge_free_found)
@@ -413,7 +418,7 @@ module vc_mhu
   always_comb begin
     message_pop = '0;
     if (handled) begin
-      message_pop[bus_bank] = 1'b1;
+      message_pop = bus_select;
     end
   end
 
@@ -433,8 +438,8 @@ module vc_mhu
   always_comb begin
     for (int e = 0; e < MHU_ENTRIES; e++) begin
       allocate_entry[e] = allocate && free_index == entry_index_t'(e);
-      target_append[e] = handled && row_target && match[e];
-      replay_mark[e] = handled && (row_blocked || row_overflow) && match[e];
+      target_append[e] = handled && row_target && bus_match[e];
+      replay_mark[e] = handled && (row_blocked || row_overflow) && bus_match[e];
     end
   end
 
@@ -495,6 +500,26 @@ module vc_mhu
             entry_replays[e] <= 1'b1;
           end
         end
+      end
+    end
+  end
+
+  // match of the message entering the bus, against the entries as they stand after this edge
+  // (an entry allocated at this edge holds bus_line, and a released one is invalid)
+  logic [LINE_BITS-1:0] selected_line;
+  logic                 selected_on_bus_line;
+
+  assign selected_line = selected_copy.request.address[38:9];
+  assign selected_on_bus_line = selected_line == bus_line;
+
+  always_comb begin
+    for (int e = 0; e < MHU_ENTRIES; e++) begin
+      if (entry_release[e]) begin
+        match_next[e] = 1'b0;
+      end else if (allocate_entry[e]) begin
+        match_next[e] = selected_on_bus_line;
+      end else begin
+        match_next[e] = entry_valid[e] && entry_line[e] == selected_line;
       end
     end
   end
@@ -600,7 +625,7 @@ module vc_mhu
   logic [1:0]              replay_pick_port;
   logic [2:0]              replay_pick_bank;
 
-  assign replay_waits = !row_flagged && !(|(match & entry_release));
+  assign replay_waits = !row_flagged && !(|(bus_match & entry_release));
   assign replay_ready_slots = replay_slot_valid & ~replay_waiting;
 
   always_comb begin
@@ -649,7 +674,7 @@ module vc_mhu
       replay_hold[replay_inflight_bank] = 1'b1;
     end
     if (bus_valid && bus_message.flagged) begin
-      replay_hold[bus_bank] = 1'b1;
+      replay_hold = replay_hold | bus_select;
     end
   end
 
@@ -867,20 +892,20 @@ module vc_mhu
       .gated_clk   (line_clk)
     );
 
-    entry_index_t entry;
-    logic [2:0]   bank;
-    logic [4:0]   set;
-    logic [21:0]  tag;
+    entry_index_t     entry;
+    logic [BANKS-1:0] bank_select;
+    logic [4:0]       set;
+    logic [21:0]      tag;
 
     always_ff @(posedge line_clk) begin
       entry <= order_entry;
-      bank <= bank_of(order_line);
+      bank_select <= BANKS'(1) << bank_of(order_line);
       set <= order_line[7:3];
       tag <= order_line[29:8];
     end
 
     assign buffer_entry[s] = entry;
-    assign buffer_bank[s] = bank;
+    assign buffer_bank_select[s] = bank_select;
     assign buffer_set[s] = set;
     assign buffer_tag[s] = tag;
 
@@ -917,10 +942,10 @@ module vc_mhu
   always_comb begin
     for (int s = 0; s < BUFFERS; s++) begin
       start_ready[s] = (buffer_receiving[s] || buffer_full[s]) && !sequencer_active[s]
-                       && !(sequencer_active[1-s] && buffer_bank[1-s] == buffer_bank[s]);
+                       && !(sequencer_active[1-s] && |(buffer_bank_select[1-s] & buffer_bank_select[s]));
     end
     start[0] = start_ready[0];
-    start[1] = start_ready[1] && !(start_ready[0] && buffer_bank[0] == buffer_bank[1]);
+    start[1] = start_ready[1] && !(start_ready[0] && |(buffer_bank_select[0] & buffer_bank_select[1]));
   end
 
   always_comb begin
@@ -957,11 +982,11 @@ module vc_mhu
     fill_op_valid = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int s = 0; s < BUFFERS; s++) begin
-        if (sequencer_present[s] && buffer_bank[s] == 3'(b)) begin
+        if (sequencer_present[s] && buffer_bank_select[s][b]) begin
           fill_op_valid[b] = 1'b1;
         end
       end
-      fill_op[b] = (sequencer_active[1] && buffer_bank[1] == 3'(b)) ? sequencer_op[1] : sequencer_op[0];
+      fill_op[b] = (sequencer_active[1] && buffer_bank_select[1][b]) ? sequencer_op[1] : sequencer_op[0];
     end
   end
 
@@ -1123,7 +1148,11 @@ module vc_mhu
   // invariants
   always @(posedge clk) begin
     if (!reset) begin
-      assert ((match & (match - 1'b1)) == '0);
+      assert (!bus_valid || (bus_match & (bus_match - 1'b1)) == '0);
+      assert (!bus_valid || bus_select == BANKS'(1) << bus_bank);
+      for (int e = 0; e < MHU_ENTRIES; e++) begin
+        assert (!bus_valid || bus_match[e] == (entry_valid[e] && entry_line[e] == bus_line));
+      end
       assert (!(bus_valid && bus_message.replayed));
       assert ((select & (select - 1'b1)) == '0);
       assert (!(mreq_push && mreq_count == 4'(MREQ_DEPTH)));
@@ -1131,7 +1160,7 @@ module vc_mhu
       assert ((replay_pick & (replay_pick - 1'b1)) == '0);
       assert (!(allocate && order_count == entry_count_t'(MHU_ENTRIES)));
       assert (!(beat_start && order_count == '0));
-      assert (!(sequencer_active == 2'b11 && buffer_bank[0] == buffer_bank[1]));
+      assert (!(sequencer_active == 2'b11 && buffer_bank_select[0] == buffer_bank_select[1]));
       assert (!(replay_issued && !replay_inflight));
       assert (!(merge_write && !any_match));
       assert (mreq_valid == (mreq_count != '0));
@@ -1139,6 +1168,7 @@ module vc_mhu
       for (int s = 0; s < BUFFERS; s++) begin
         assert (!(read_push[s] && forward_count[s] == 2'd2));
         assert (!(tag_read_grant[s] && !entry_valid[buffer_entry[s]]));
+        assert (!sequencer_active[s] || buffer_bank_select[s] == BANKS'(1) << bank_of(entry_line[buffer_entry[s]]));
       end
     end
   end

@@ -1,9 +1,12 @@
-module vc_reset_sync (
+module vc_reset_sync #(
+  parameter bit PORT_GATE_COPY = 1'b0
+) (
   input  logic clk,
   input  logic pin_n,
   input  logic test_mode,
   output logic reset_n,
-  output logic gate_n
+  output logic gate_n,
+  output logic port_gate_n
 );
 
   logic stage1;
@@ -12,8 +15,8 @@ module vc_reset_sync (
   (* keep *) logic stage3_bulk;
 
   // the only asynchronous clears in the design, to assert reset at once
-  // stage3_bulk copies stage3 to keep the port gates off the synchronous reset tree, and both
-  // hang behind stage2 so that the first stage feeds exactly one flop
+  // stage3_bulk copies stage3 to keep the gates off the synchronous reset tree, and every copy
+  // hangs behind stage2 so that the first stage feeds exactly one flop
   always_ff @(posedge clk or negedge pin_n) begin
     if (!pin_n) begin
       stage1 <= 1'b0;
@@ -30,5 +33,23 @@ module vc_reset_sync (
 
   assign reset_n = stage3_bulk | test_mode;
   assign gate_n = stage3 | test_mode;
+
+  // the port gates take a copy of their own where stage3 also feeds another domain, so that
+  // the output paths do not share its net
+  if (PORT_GATE_COPY) begin : g_port_gate
+    (* keep *) logic stage3_port;
+
+    always_ff @(posedge clk or negedge pin_n) begin
+      if (!pin_n) begin
+        stage3_port <= 1'b0;
+      end else begin
+        stage3_port <= stage2;
+      end
+    end
+
+    assign port_gate_n = stage3_port | test_mode;
+  end else begin : g_shared_gate
+    assign port_gate_n = gate_n;
+  end
 
 endmodule

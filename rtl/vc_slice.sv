@@ -62,24 +62,30 @@ module vc_slice #(
   // resets
   logic core_reset_n;
   logic core_gate_n;
+  logic core_port_gate_n;
   logic ring_reset_n;
   logic ring_gate_n;
   logic reset;
 
-  vc_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .pin_n     (rst_n),
-    .test_mode (test_mode),
-    .reset_n   (core_reset_n),
-    .gate_n    (core_gate_n)
+  vc_reset_sync #(
+    .PORT_GATE_COPY (1'b1)
+  ) u_core_reset_sync (
+    .clk         (clk),
+    .pin_n       (rst_n),
+    .test_mode   (test_mode),
+    .reset_n     (core_reset_n),
+    .gate_n      (core_gate_n),
+    .port_gate_n (core_port_gate_n)
   );
 
+  // ring_out_valid is the ring's only gated output, so stage3 serves it alone
   vc_reset_sync u_ring_reset_sync (
-    .clk       (ring_clk),
-    .pin_n     (ring_rst_n),
-    .test_mode (test_mode),
-    .reset_n   (ring_reset_n),
-    .gate_n    (ring_gate_n)
+    .clk         (ring_clk),
+    .pin_n       (ring_rst_n),
+    .test_mode   (test_mode),
+    .reset_n     (ring_reset_n),
+    .gate_n      (),
+    .port_gate_n (ring_gate_n)
   );
 
   assign reset = !core_reset_n;
@@ -164,7 +170,7 @@ module vc_slice #(
     ) u_port (
       .clk                 (clk),
       .reset_n             (core_reset_n),
-      .gate_n              (core_gate_n),
+      .gate_n              (core_port_gate_n),
       .test_enable         (scan_en),
       .accept_next_enable  (!walk_next_active),
       .req_valid           (req_valid[p]),
@@ -581,9 +587,9 @@ module vc_slice #(
   );
 
   // the memory side stops at once when rst_n falls
-  assign mreq_valid = mhu_mreq_valid && core_gate_n;
+  assign mreq_valid = mhu_mreq_valid && core_port_gate_n;
   assign mreq_payload = mhu_mreq_payload;
-  assign fill_ready = mhu_fill_ready && core_gate_n;
+  assign fill_ready = mhu_fill_ready && core_port_gate_n;
 
   // event counters
   logic             snapshot_request;

@@ -30,8 +30,15 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb $(SDC) flow/$(DESIGN)/r
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call run,route,route,$(OPENROAD) flow/$(DESIGN)/route.tcl)
 
+# electrical, setup and hold repair on the routed database's extracted
+# parasitics, then an incremental route
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SDC) flow/$(DESIGN)/eco.tcl $(BACKEND_LIB) $(FLOW_LIB) FORCE
+	$(stamp)
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
+	$(call run,eco,eco,$(OPENROAD) flow/$(DESIGN)/eco.tcl)
+
 # fill, checks, DEF, netlist and extracted timing
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(DESIGN).odb $(SDC) flow/$(DESIGN)/final.tcl $(BACKEND_LIB) $(FLOW_LIB) FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb $(SDC) flow/$(DESIGN)/final.tcl $(BACKEND_LIB) $(FLOW_LIB) FORCE
 	$(stamp)
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(call run,final,final,$(OPENROAD) flow/$(DESIGN)/final.tcl)
@@ -40,11 +47,6 @@ $(BUILD)/final/gds.sha256: $(BUILD)/final/$(DESIGN).odb flow/$(DESIGN)/gds.py $(
 	$(stamp)
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha256
 	$(call run,final,gds,$(PYTHON_EXE) flow/$(DESIGN)/gds.py)
-
-$(BUILD)/eco/inputs.sha256: $(BUILD)/final/$(DESIGN).odb $(SDC) flow/$(DESIGN)/eco.tcl $(BACKEND_LIB) $(FLOW_LIB) FORCE
-	$(stamp)
-$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
-	$(call run,eco,eco,$(OPENROAD) flow/$(DESIGN)/eco.tcl)
 
 # the README picture is generated from the GDS by picture.py
 $(BUILD)/final/picture.sha256: $(BUILD)/final/$(DESIGN).gds flow/$(DESIGN)/picture.py FORCE

@@ -370,11 +370,20 @@ foreach quarter $quarters leaves $quarter_leaves {
   puts "[$quarter getName]: [llength $leaves] leaves, [llength $branch_groups] branches"
 }
 
-# The ring clock has a few dozen sinks, so its root feeds the leaves.
-set ring_root [tree_buffer ring_clk_root BUFx8_ASAP7_75t_L {*}[centroid $ring_leaves]]
+# The ring clock has a few dozen sinks. Its root stands at the port, which
+# lies far from them (runs 10: 416 ps at a root placed among the leaves),
+# and drives a hub at their centroid that feeds the leaves.
+set ring_pin [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set ring_x [expr {min(max([um [$ring_pin xCenter]], [um [$core xMin]] + 1.0), [um [$core xMax]] - 1.0)}]
+set ring_y [expr {min(max([um [$ring_pin yCenter]], [um [$core yMin]] + 1.0), [um [$core yMax]] - 1.0)}]
+set ring_root [tree_buffer ring_clk_root BUFx8_ASAP7_75t_L $ring_x $ring_y]
 [$ring_root findITerm A] connect [$block findNet ring_clk]
-attach $ring_root $ring_leaves
 level_of ring_clk_root root
+set ring_hub [tree_buffer ring_clk_hub BUFx8_ASAP7_75t_L {*}[centroid $ring_leaves]]
+attach $ring_root [list [list $ring_hub]]
+attach $ring_hub $ring_leaves
+level_of ring_clk_hub half
 foreach leaf $ring_leaves {
   level_of [[lindex $leaf 0] getName] leaf
 }
@@ -570,13 +579,48 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
+
+# The skew budget bounds the spread of all sinks, which balancing on means
+# does not (runs 09: 76.1 ps against 60). A leaf whose latest sink lies more
+# than 25 ps after its clock's mean takes a larger cell, and one whose
+# earliest lies more than 25 ps before it a smaller one, within the slew
+# bound.
+set window 25.0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set means [subtree_means]
+  set changed 0
+  dict for {name pins} $leaf_sinks {
+    set mean [dict get $means [root_of $name]]
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    if {![llength $arrivals]} {
+      continue
+    }
+    set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+    set early [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}]
+    if {$late > $window && $early < $window} {
+      incr changed [resize $name 1]
+    } elseif {$early > $window && $late < $window && [worst_load_slew $name] < 0.8 * $slew_bound} {
+      incr changed [resize $name -1]
+    }
+  }
+  puts "spread pass $round: $changed leaves resized"
+  if {$changed == 0} {
+    break
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 subtree_means
 
 # Cloned gates load their enable nets more, so slew and fanout are repaired
-# on the data nets. Clock nets are left alone.
+# on the data nets. Clock nets are left alone. The clones' test enables hang
+# on nets held by case analysis, which repair_design skips, so the holds are
+# lifted (runs 10: 425 ps on a test enable net of 87 pins).
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
 repair_design
+set_case_analysis 0 $held
 estimate_parasitics -placement
 report_corners cts_before_repair
 

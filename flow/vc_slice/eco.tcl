@@ -4,7 +4,7 @@ source flow/vc_slice/corners.tcl
 set_thread_count $threads
 
 set ::clock_tree_built 1
-load_corners final
+load_corners route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_place
 set_placement_padding -global -left $cell_padding -right $cell_padding
@@ -12,21 +12,17 @@ set block [ord::get_db_block]
 set dir $build_dir/eco
 file mkdir $dir
 
-# Timing is read from extracted parasitics, by default those of the final
-# stage. ECO_SPEF_DIR may name a folder of CORNER.spef files instead.
-set spef_dir [env_or ECO_SPEF_DIR ""]
+# timing on the routed database's extracted parasitics, one file for each
+# corner
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $dir/${design}_routed.spef
 foreach corner [list $slow_corner $fast_corner] {
-  if {$spef_dir eq ""} {
-    read_spef -corner $corner $build_dir/final/$design.spef
-  } else {
-    read_spef -corner $corner $spef_dir/$corner.spef
-  }
+  read_spef -corner $corner $dir/${design}_routed.spef
 }
 report_corners eco_before
 
 # Existing cells are locked, so that only new and resized cells move when
 # the placement is legalized.
-remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -36,6 +32,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# slew and capacitance first; repair_design skips nets held by case
+# analysis, so the scan_en and test_mode trees are repaired with the holds
+# lifted
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
+repair_design
+set_case_analysis 0 $held
 # setup first, bounded, since an iteration takes seconds with propagated clocks
 set setup_iterations [env_or ECO_SETUP_ITERATIONS 400]
 repair_timing -setup -setup_margin 5 -max_iterations $setup_iterations -verbose
@@ -80,32 +83,16 @@ dict for {name net} $touched {
 puts "[dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
+set_thread_count 10
 detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $dir/antennas.txt
 if {[check_antennas]} {
   error "antenna violations after the ECO route, see $dir/antennas.txt"
 }
-
-# fill and views
-# each threshold flavour's rows take their own fill (DPL-0050)
-set fill_cells {}
-foreach vt $vt_flavours {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name $dir/check_placement.rpt
 
 save_stage eco
-write_def $dir/$design.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $dir/$design.v
+set violations [exec sh -c "grep -c '^violation type' $dir/drc.rpt || true"]
+puts "ECO detailed route violations $violations"
 report_stage eco
-
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $dir/$design.spef
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $dir/$design.spef
-}
-report_corners eco

@@ -4,7 +4,7 @@ source flow/vc_slice/corners.tcl
 set_thread_count $threads
 
 set ::clock_tree_built 1
-load_corners route
+load_corners eco
 set dir $build_dir/final
 file mkdir $dir
 
