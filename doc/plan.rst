@@ -180,7 +180,7 @@ configuration                    to clk     held register, toggle request throug
 counter snapshot                 to ring    held register, toggle request and toggle acknowledgement through ``vc_sync``
 ================================ ========== =============================================================
 
-Clock tree. The ``clk`` pin drives a bare wire down the trunk gap to the root buffer at the top of the crossbar band. A spine along the top of the band carries the root's output to two half buffers and from each to two quarter buffers, one at the mouth of each channel, so that every quarter is 72 um plus 35 um of wire from the root. A quarter serves its channel and the part of the band below it. Below a quarter, branch and twig buffers stand at the centroids of groups of about eight, which are found by recursive bisection by count. A leaf is a clock gate or a buffer at the centroid of a compact cluster of register clock pins (at most 28 pins, 100 um of half perimeter and 28 fF of estimated load), and it drives the cluster with no cell between. A clock gate whose registers spread over more than one cluster is cloned with the same enable and test enable, and each clone takes one cluster. Each SRAM clock pin has a leaf buffer of its own in front of the pin, just outside the halo. Every register and SRAM clock pin is therefore exactly six cells below the port (root, half, quarter, branch, twig and leaf), and an SRAM is level with its bank's issue and result registers. The ring clock's root buffer stands in the core at the ``ring_clk`` pin and drives one hub buffer at the centroid of the ring leaves, which feeds them; the sensor's clock pin has a leaf buffer of its own, as an SRAM's has. With the root at the leaves' centroid (runs 09 and 10) the port drove the whole wire from the west edge, and the root's input saw 416 ps of slew at SS. Tree cells are LVT. Each takes the smallest size with at most 2.5 fF of estimated load per unit of drive (5 fF for a clock gate), and the sizes are then balanced level by level at SS against the clock's mean arrival, one size step a round, and upsized wherever a load sees more than 50 ps of slew at SS. Balancing on means does not bound the spread, so a last pass works from the branches down to the leaves on each cell's earliest and latest sink: a cell whose latest sink lies more than 25 ps after its clock's mean takes a larger size, and one whose earliest lies more than 25 ps before it a smaller one, within the slew bound. The cloned gates' test enables join their original's net, which case analysis holds constant in the functional mode, so the stage's electrical repair lifts the case analysis on ``scan_en`` and ``test_mode`` while it runs. The bound is 10 ps under the limit because legalization and hold repair move loads after balancing (the trial below used 60 ps). The wires are estimated with M5's resistance and capacitance.
+Clock tree. The ``clk`` pin drives a bare wire down the trunk gap to the root buffer at the top of the crossbar band. A spine along the top of the band carries the root's output to two half buffers and from each to two quarter buffers, one at the mouth of each channel, so that every quarter is 72 um plus 35 um of wire from the root. A quarter serves its channel and the part of the band below it. Below a quarter, branch and twig buffers stand at the centroids of groups of about eight, which are found by recursive bisection by count. A leaf is a clock gate or a buffer at the centroid of a compact cluster of register clock pins (at most 28 pins, 100 um of half perimeter and 28 fF of estimated load), and it drives the cluster with no cell between. A clock gate whose registers spread over more than one cluster is cloned with the same enable and test enable, and each clone takes one cluster. Each SRAM clock pin has a leaf buffer of its own in front of the pin, just outside the halo. Every register and SRAM clock pin is therefore exactly six cells below the port (root, half, quarter, branch, twig and leaf), and an SRAM is level with its bank's issue and result registers. The ring clock's root buffer stands in the core at the ``ring_clk`` pin and drives one hub buffer at the centroid of the ring leaves, which feeds them; the sensor's clock pin has a leaf buffer of its own, as an SRAM's has. With the root at the leaves' centroid (runs 09 and 10) the port drove the whole wire from the west edge, and the root's input saw 416 ps of slew at SS. Tree cells are LVT. Each takes the smallest size with at most 2.5 fF of estimated load per unit of drive (5 fF for a clock gate), and the sizes are then balanced level by level at SS against the clock's mean arrival, one size step a round, and upsized wherever a load sees more than 50 ps of slew at SS. Balancing on means does not bound the spread, so a last pass takes each leaf's earliest and latest sink: a leaf whose latest sink lies more than 25 ps after its clock's mean takes a larger size, and one whose earliest lies more than 25 ps before it a smaller one, within the slew bound. It resized 10 leaves in runs 11 and left a spread of 70.6 ps by the stage's own estimate (73.6 ps by the clock report), because the late leaves are the largest clock gate already (about 50 ps of gate delay at nine loads) and the early ones the smallest; the same pass extended to the twigs and branches, tried on the same placement, widened the stage's estimate to 80.6 ps. The cloned gates' test enables join their original's net, which case analysis holds constant in the functional mode, so the stage's electrical repair lifts the case analysis on ``scan_en`` and ``test_mode`` while it runs. The bound is 10 ps under the limit because legalization and hold repair move loads after balancing (the trial below used 60 ps). The wires are estimated with M5's resistance and capacitance.
 
 The tree's share of the period follows from what a register-to-register path loses to it: the difference between its launch and capture arrivals, and through the 5% derates a tenth of the latency below the last cell that both share. Inside one quarter the shared part (port, root, half and quarter) is about 150 ps at SS.
 
