@@ -31,6 +31,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the pins of every net, to find the nets whose connections the repair
+# changes (a new, removed or cloned cell moves pins between nets)
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins $block]
+
 global_route -start_incremental
 # slew and capacitance first; repair_design skips nets held by case
 # analysis, so the scan_en and test_mode trees are repaired with the holds
@@ -39,9 +60,11 @@ set held [get_ports {scan_en test_mode}]
 unset_case_analysis $held
 repair_design
 set_case_analysis 0 $held
-# setup first, bounded, since an iteration takes seconds with propagated clocks
-set setup_iterations [env_or ECO_SETUP_ITERATIONS 400]
-repair_timing -setup -setup_margin 5 -max_iterations $setup_iterations -verbose
+# Setup first, on the worst endpoint only: with every failing endpoint the
+# repair spent over 12 minutes in its first iteration on the clock stage's
+# database, recomputing required times after each move; on the worst
+# endpoint it took minutes and resized 488 cells, mostly to a faster Vt.
+repair_timing -setup -setup_margin 5 -repair_tns 0 -max_passes 10 -skip_last_gasp -verbose
 # The hold cells fall under the dont-use pattern *xp*. With BUFx2 alone the
 # tree's hold repair inserted 16,249 buffers and left -124.9 ps at FF (runs 05).
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
@@ -55,7 +78,8 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# nets of every new, resized or moved cell lose their wires
+# nets of every new, resized or moved cell, and every net whose pins
+# changed, lose their wires
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -72,6 +96,11 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
       }
     }
+  }
+}
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
   }
 }
 dict for {name net} $touched {
