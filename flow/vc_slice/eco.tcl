@@ -31,27 +31,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the pins of every net, to find the nets whose connections the repair
-# changes (a new, removed or cloned cell moves pins between nets)
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-set pins_before [net_pins $block]
-
 global_route -start_incremental
 # slew and capacitance first; repair_design skips nets held by case
 # analysis, so the scan_en and test_mode trees are repaired with the holds
@@ -78,38 +57,28 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# nets of every new, resized or moved cell, and every net whose pins
-# changed, lose their wires
-set touched [dict create]
+# Every signal wire is destroyed and the nets are routed again from their
+# guides. On runs 11, with the wires of only the 4,469 nets that the repair
+# touched destroyed, the router's first iteration ended with 5,866,911
+# violations. The incremental global route gives the touched nets new
+# guides, and the others keep those of the route stage.
+set destroyed 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
-  if {[[$inst getMaster] getType] ne "CORE"} {
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name pins} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name [$block findNet $name]
-  }
-}
-dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "[dict size $touched] nets rerouted"
+puts "$destroyed nets lose their wires"
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
 set_thread_count 10
