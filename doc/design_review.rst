@@ -351,7 +351,7 @@ The clock tree built from the floorplan and the five RTL freeze changes were rev
 Mutant analysis
 ---------------
 
-The mutant check of ``signoff run --only bench,coverage,mutants`` on commit 3411c22 with the bench of the next commit caught 28 of 30 mutants and 19 of 20 control mutants. Of the survivors, the FORWARDS counter's bit 23 needs 2^23 forwarded responses after a core reset, far beyond the bench's 40 s. The other two have no effect at the ports. A bank's store buffer never holds more than two entries, because each store's own issue slot drains an entry whenever the buffer is not empty and only the store in the lookup stage can push one. Its entries at ages 2 and 3 are never valid, so a mutant of their bypass index cannot be seen, and half of the four-entry buffer is unused area. The control mutant that rewrites target 6 of miss entry 14 while the entry holds six targets writes a slot that is read only after a seventh append, which writes the same value. The store buffer's depth is left at four and listed here as a weakness.
+The mutant check of ``signoff run --only bench,coverage,mutants`` on commit 3411c22 with the bench of the next commit caught 28 of 30 mutants and 19 of 20 control mutants. Of the survivors, the FORWARDS counter's bit 23 needs 2^23 forwarded responses after a core reset, far beyond the bench's 40 s. The other two have no effect at the ports. A bank's store buffer never holds more than two entries, because each store's own issue slot drains an entry whenever the buffer is not empty and only the store in the lookup stage can push one. Its entries at ages 2 and 3 are never valid, so a mutant of their bypass index cannot be seen, and half of the four-entry buffer is unused area. The control mutant that rewrites target 6 of miss entry 14 while the entry holds six targets writes a slot that is read only after a seventh append, which writes the same value. The store buffer's depth is left at four and listed here as a weakness. The sign-off run of runs 11, on the RTL with ``stage3_port``, caught 26 of 30 mutants and 18 of 20 control mutants. A survivor seen on that RTL by the same check is ``u_core_reset_sync.test_mode`` stuck at 1 in ``stage3_port | test_mode``: the bench never watches the port gates between the reset pin's fall and the next clock edge, which is listed here as a weakness of the bench.
 
 State
 -----
@@ -383,3 +383,37 @@ R5-5 to R5-7                              no fault in the RTL; bench run passes,
 R5-8                                      interface reworded; bench run passes; the window is not timed. The control mutant that ties a port's ready gate high now survives, because in a simulation without delays the synchronous reset alone clears the ready flop within the window
 R5-9                                      confirmed in the RTL and fixed; ``test=ring_reset_config`` runs as an extra bench of sign-off
 ========================================= ================================================================
+
+Closure findings
+----------------
+
+The first whole sign-off run (runs 07) failed on crossings, routing, ir, drc, lvs, slack, clocks and electrical. Its findings were taken as closure items C-1 to C-9. A row is closed only by the run named in it.
+
+===== ================================================================ ==========================================================================
+item  finding                                                          state
+===== ================================================================ ==========================================================================
+C-1   routing: adjustments lowered to hide overflow, 82,534 detailed   closed by runs 09 and runs 11: adjustments 0.5 on M2 and 0.25 above in
+      routing violations after one iteration (runs 07)                 placement's estimate and global route, no overflow, detailed routing to
+                                                                       zero violations in six iterations (runs 11: 41 min 52 s, 27.1 GB on 10
+                                                                       threads)
+C-2   clock tree: latency 335 to 639 ps at SS, gates two to four       open: the tree of the specification holds latency (378.3 ps against 420),
+      buffers above their registers (runs 07)                          port skew (34.2 ps against 47) and slew (59.1 ps at TT against 60) in
+                                                                       runs 11, but not the 60 ps skew budget (73.6 ps at SS)
+C-3   power grid: 12.5% and 14.0% static drop (runs 07)                closed by runs 09: sign-off ir 1.98% on VDD and 1.84% on VSS, sensor pins
+                                                                       0.48% and 0.38%
+C-4   data paths: 2,052 endpoints failing after the launch-to-capture  open: the RTL freeze changes are all made; sign-off setup at SS in runs
+      difference was removed (runs 07)                                 11 reads -345.3 ps (-317.5 ps on the routed database's extraction before
+                                                                       the ECO stage), worst at the ports' and the miss unit's gate enables
+C-5   hold: -124.1 ps at FF (runs 07)                                  open: sign-off hold in runs 11 is -8.5 ps at FF on 2 endpoints in the
+                                                                       functional mode and -153.2 ps at FF on 251 core-to-ring endpoints in the
+                                                                       shift mode, where no hold repair runs
+C-6   electrical: 3,499 slew and 100 capacitance pins over at SS       open: 776 slew and 9 capacitance pins over at SS in runs 11 (4,651 and
+      (runs 07)                                                        147 in runs 09), worst on a test-enable net of gate clones
+C-7   crossings: each synchronizer's first stage fed two flops         closed by runs 09: the crossings check of sign-off passes
+C-8   sensor keep-out: an M5 wire crossed the halo (runs 07)           closed by runs 09: routing obstructions cover the halo on M1 to M5, and
+                                                                       the targets check of the routed design passes ``sensor_routing``
+C-9   rebuild: ``make signoff`` never run end to end, ECO stage not    open: the ECO stage is a stage of make between route and final, and
+      scripted                                                         ``make signoff`` ran end to end on the build of runs 11, whose stages make
+                                                                       built in this checkout; not yet from a clean checkout, and the ECO stage
+                                                                       made setup worse
+===== ================================================================ ==========================================================================

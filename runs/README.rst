@@ -176,3 +176,13 @@ Each row is one run of the flow or of sign-off that decided something. ``runs/si
      - grid alone: 19,040 inner M6 corners before, 0 after
      - as runs 09
      - 10_rebuild_and_grid_pads.rst
+   * - RTL changes of runs 09, clock stage fixes, first ECO stage, make signoff
+     - 5fd889e, 2978f91
+     - GDS, whole signoff (OPEN)
+     - -345.3 (signoff, SS)
+     - -726,100 (signoff, SS)
+     - -8.5 (FF, func); -153.2 (FF, shift)
+     - 0 at 0.5 and 0.25
+     - 0 router violations; drc 2 markers of M7.W.2
+     - 30,332
+     - 11_rtl_changes_and_eco.rst

@@ -4,9 +4,9 @@ Silverton-VC is one slice of the shared vector cache of an eight-core vector pro
 
 ![routed vc_slice](doc/layout.png)
 
-The picture is the routed design of runs/09 (make picture), drawn from the GDS with the signal layers only: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 black. The SRAM columns across the north carry M6 and M7 over them, the four logic channels between the columns hold the bank logic, and the sensor is the clear block in the crossbar band. `doc/placement.png` shows the placement of the same run by unit: SRAMs blue, banks green, miss unit orange, ports and crossbars yellow, ring node and counters magenta, the rest grey.
+The picture is the routed design of runs/11 after its ECO stage (make picture), drawn from the GDS with the signal layers only: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 black. The SRAM columns across the north carry M6 and M7 over them, the four logic channels between the columns hold the bank logic, and the sensor is the clear block in the crossbar band. `doc/placement.png` shows the placement of runs/09 by unit: SRAMs blue, banks green, miss unit orange, ports and crossbars yellow, ring node and counters magenta, the rest grey.
 
-The design is **not signed off**. The grid of 546fe96 removes the cause of the 744 M6.AUX.3 markers (runs/10), but that grid has not been routed or signed off. The whole `signoff run` of runs/09 (d808f86 and 90fcf44, routed to zero violations by the route stage) ends SIGNOFF FAIL. 20 checks pass. Crossings, routing, ir, lvs and clocks, which failed in runs/07, failed only on their `signoff/pending` rows, which no longer had anything to cover and were removed after the run. Slack, electrical and drc fail and stand in `signoff/pending` with their figures: setup -276.3 ps at SS at the miss unit's clock-gate enables, 4,651 slew and 147 capacitance pins at SS with no electrical repair yet, and 746 markers of two DRC rules. The ECO stage has not run.
+The design is **not signed off**. The whole `signoff run` of runs/11 (RTL and clock stage of 5fd889e, ECO stage of 2978f91, built by `make signoff`) ends SIGNOFF OPEN: 25 checks pass, among them clocks, crossings, routing, ir, lvs, equiv and power, and three fail on their `signoff/pending` rows. Slack: setup -345.3 ps at SS and -26.4 ps at TT at the ports' and the miss unit's clock-gate enables, hold -8.5 ps at FF on two scan paths, and shift-mode hold -153.2 ps at FF from the counter snapshot to the ring's copy. Electrical: 776 slew and 9 capacitance pins at SS. DRC: 2 M7.W.2 markers inside the sensor's outline; the 744 M6.AUX.3 markers of runs/09 are gone. The ECO stage's full reroute made setup worse (-317.5 ps before it, on the routed database's extraction), so its repair is not yet a gain (runs/11).
 
 The RTL is frozen as of commit 3411c22. A later change needs a reason from a report, a review finding or a failing test. The changes made since, with their reasons, are listed in the specification (RTL freeze).
 
@@ -14,22 +14,22 @@ The RTL is frozen as of commit 3411c22. A later change needs a reason from a rep
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | sign-off: WNS -276.3 ps, 3,698 of 47,692 endpoints; placed with ideal clocks -62.8 ps | runs/09 (d808f86, 90fcf44) |
-| hold at FF, 8 ps uncertainty | no negative slack | sign-off: -18.2 ps at FF on 25 endpoints from the ring inputs; 3,156 hold cells | runs/09 |
-| clock tree | 60 ps clock slew at TT, port registers within 47 ps | sign-off: slew 59.4 ps at TT, port registers within 27 ps at every corner; own report: skew 76.1 ps at SS against its 60 ps budget | runs/09 |
-| ring clock, asynchronous, 120 ps uncertainty | 4 ns | skew 19.4 ps, port registers within 11 ps | runs/09 |
-| port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; 2 of 496 outputs miss setup by up to 32.9 ps (`fill_ready`) | runs/09 |
-| hit latency | at most 6 cycles | 5 cycles | sign-off bench, runs/09 |
-| four unit-stride hit streams | at least 3.2 elements a cycle | 3.981 | sign-off bench, runs/09 |
-| miss bandwidth in proportion to the entries | 16 / 172 = 0.093 lines a cycle | 0.0915 | sign-off bench, runs/09 |
-| outline | 1.6:1, long side south, at most 51,600 um2 | 287.28 x 179.55 um (51,581 um2) | runs/09 (goals pass) |
-| starting utilization | 53% | 53.7% at synthesis | runs/09 |
-| SLVT share | at most 35% of cells | 17.2% of 117,452 cells | runs/09 |
-| scan | 16 chains within 5% | 1,384 and 1,385 flops; shift simulation passes all 16 | runs/09 |
-| size | about 50,000 placed cells | 108,313 synthesized at 16 entries, the smallest legal size | runs/01, runs/09 |
-| signals M1 to M7, grid M8 and M9 | | signals on M2 to M7, 1,399,715 um, no router violation after six iterations | runs/09 |
-| static IR drop | 3% per rail, 1% at the sensor pins | 1.98% on VDD and 1.84% on VSS; sensor pins 0.48% and 0.38% | runs/09 |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL; LVS passes with no short; DRC 744 M6.AUX.3 and 2 M7.W.2 markers | runs/09 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | sign-off: WNS -345.3 ps, 5,375 of 47,717 endpoints; placed with ideal clocks -64.0 ps | runs/11 (5fd889e, 2978f91) |
+| hold at FF, 8 ps uncertainty | no negative slack | sign-off: -8.5 ps at FF on 2 endpoints in the functional mode; -153.2 ps at FF on 251 endpoints in the shift mode; 3,002 hold cells at the tree and 1,100 in the ECO stage | runs/11 |
+| clock tree | 60 ps clock slew at TT, port registers within 47 ps | sign-off: slew 58.9 ps at TT, port registers within 45.2 ps at SS; own report: skew 73.6 ps at SS against its 60 ps budget, slew 59.1 ps at TT | runs/11 |
+| ring clock, asynchronous, 120 ps uncertainty | 4 ns | own report: skew 16.7 ps at SS; sign-off: port registers within 4.9 ps | runs/11 |
+| port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; every output meets setup (worst +42.2 ps at SS, `mreq_valid` from `stage3_port`) | runs/11 |
+| hit latency | at most 6 cycles | 5 cycles | sign-off bench, runs/11 |
+| four unit-stride hit streams | at least 3.2 elements a cycle | 3.981 | sign-off bench, runs/11 |
+| miss bandwidth in proportion to the entries | 16 / 172 = 0.093 lines a cycle | 0.0915 | sign-off bench, runs/11 |
+| outline | 1.6:1, long side south, at most 51,600 um2 | 287.28 x 179.55 um (51,581 um2) | runs/11 (goals pass) |
+| starting utilization | 53% | 53.8% at synthesis | runs/11 |
+| SLVT share | at most 35% of cells | 16.9% of 118,231 cells | runs/11 |
+| scan | 16 chains within 5% | 1,386 and 1,387 flops | runs/11 |
+| size | about 50,000 placed cells | 107,574 synthesized at 16 entries, the smallest legal size | runs/01, runs/11 |
+| signals M1 to M7, grid M8 and M9 | | signals on M2 to M7, 1,415,439 um, no router violation after six iterations of the ECO stage's route | runs/11 |
+| static IR drop | 3% per rail, 1% at the sensor pins | 1.98% on VDD and 1.85% on VSS; sensor pins 0.48% and 0.37% | runs/11 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF OPEN (three checks fail on pending rows); LVS passes; DRC 2 M7.W.2 markers | runs/11 |
 
 Function checks of the whole run: bench 16 of 16 items, coverage full, mutants 26 of 30 and 18 of 20 caught (survivors listed in the review), gatesim 24 of 24, and the final netlist is proved equal to the synthesized one and to the RTL. The project's own checks on the same database: scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, targets 25 of 25, each with its bad-input case caught.
 
