@@ -31,7 +31,7 @@ The RTL is frozen as of commit 3411c22. A later change needs a reason from a rep
 | static IR drop | 3% per rail, 1% at the sensor pins | 1.98% on VDD and 1.85% on VSS; sensor pins 0.48% and 0.37% | runs/11 |
 | DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF OPEN (three checks fail on pending rows); LVS passes; DRC 2 M7.W.2 markers | runs/11 |
 
-Function checks of the whole run: bench 16 of 16 items, coverage full, mutants 26 of 30 and 18 of 20 caught (survivors listed in the review), gatesim 24 of 24, and the final netlist is proved equal to the synthesized one and to the RTL. The project's own checks on the same database: scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, targets 25 of 25, each with its bad-input case caught.
+Function checks of the whole run: bench 16 of 16 items, coverage full, mutants 26 of 30 and 18 of 20 caught (survivors listed in the review), gatesim 24 of 24, and the final netlist is proved equal to the synthesized one and to the RTL. The project's own checks on the same database, run by `make signoff` (122 minutes in all): scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, targets 25 of 25, and the clock report, which fails only its skew budget (73.6 ps against 60); each check's bad-input case is caught (runs/11).
 
 ## Using it
 
@@ -40,7 +40,7 @@ Function checks of the whole run: bench 16 of 16 items, coverage full, mutants 2
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan with power grid, global placement, scan stitch and detailed placement |
 | `make cts route eco final gds` | clock tree with hold repair; routing; the ECO stage (extraction of the routed database, electrical, setup and hold repair on its parasitics with the hold cells, and an incremental route); the final database with fill and extraction; and the GDS. `ROUTE_END_ITER` sets the last detailed-routing iteration (default 64; runs/09 ended with no violation after six) |
-| `make signoff` | everything to the GDS, the whole `signoff run`, and the project's own checks: scan shift through all 16 chains, a four-state reset simulation of the final netlist, the clock tree's latency, skew, port skew and slew, and the targets that sign-off does not measure (utilization, outline, SLVT share, sensor halo and drop, chain balance, pin order, routing layers), each with its bad-input case; not yet run end to end from a clean checkout (runs/09 ran its stages by make and its checks one by one) |
+| `make signoff` | everything to the GDS, the whole `signoff run`, and the project's own checks: scan shift through all 16 chains, a four-state reset simulation of the final netlist, the clock tree's latency, skew, port skew and slew, and the targets that sign-off does not measure (utilization, outline, SLVT share, sensor halo and drop, chain balance, pin order, routing layers), each with its bad-input case; run end to end in runs/11 on a build made by make in the same checkout, where it failed only in `check-clock` (skew); not yet run from a clean checkout |
 | `make views` | after `make signoff`: the hand-off views in `build/views/` (GDS, abstract LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, the mode SDCs and the sensor's views), each read back by the tool that will use it; `make pin-order` rewrites `doc/pin_order.rst` from them, and `make check-views-bad-input` shows the read-back failing on a renamed pin |
 | `make check-clock` | the clock report on the clock stage's database (`scripts/clock_report.tcl`) |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
