@@ -14,7 +14,7 @@ add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
 
 # sensor supply bars on M6
 define_pdn_grid -name sensor -macro -instances u_sensor -voltage_domains CORE -halo "$sensor_halo $sensor_halo $sensor_halo $sensor_halo"
-add_pdn_connect -grid sensor -layers {M6 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid sensor -layers {M6 M9} -cut_pitch $stack_cut_pitch -max_columns $sensor_stack_columns
 
 pdngen
 

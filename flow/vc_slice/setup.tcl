@@ -67,6 +67,9 @@ set strap_pitch 8.0
 set m8_strap_width 0.2
 set tag_strap_inset 0.24
 set stack_cut_pitch 0.114
+# the sensor's M6 to M9 stacks: three columns of cuts keep their M7 landings
+# to 260 nm (runs 12: 1.5 um landings broke M7.W.2)
+set sensor_stack_columns 3
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_points_y 3
