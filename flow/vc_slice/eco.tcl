@@ -168,6 +168,105 @@ global_route -congestion_iterations 30 -allow_congestion -verbose -resistance_aw
   -critical_nets_percentage 10 -congestion_report_file $dir/congestion.rpt
 
 set_thread_count 10
+detailed_route -output_drc $dir/drc_reroute.rpt -droute_end_iter 64 -verbose 1
+set_thread_count $threads
+
+# Second round, on the rerouted wires. The full reroute moves the clock and
+# data wires that the first round was sized on (runs 12: -162.5 ps at the
+# repair, -225.9 ps and FF hold -37.7 ps at sign-off), so setup and hold are
+# repaired again on their extraction, and only the nets whose pins changed
+# or moved are routed again.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $dir/${design}_rerouted.spef
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $dir/${design}_rerouted.spef
+}
+report_corners eco_rerouted
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+foreach inst [concat $tree_cells $port_buffers] {
+  $inst setDoNotTouch 1
+}
+repair_timing -setup -setup_margin 5 -repair_tns 5 -max_passes 10 -skip_gate_cloning -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+foreach inst [concat $tree_cells $port_buffers] {
+  $inst setDoNotTouch 0
+}
+report_corners eco_second
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] ||
+      [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    dict set changed_cells $name 1
+  }
+}
+set pins_after [net_pins]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "[dict size $changed_cells] cells new, resized or moved; $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $dir/congestion_second.rpt
+
+set_thread_count 10
 detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $dir/antennas.txt
 if {[check_antennas]} {
