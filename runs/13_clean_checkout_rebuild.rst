@@ -1,0 +1,49 @@
+Clean-checkout rebuild, sensor via stacks, second ECO round trials
+==================================================================
+
+Runs 13 is the first ``make signoff`` from a clean clone of the repository, with the build folder empty, followed by ``make views``. It ran in an empty environment apart from the tool paths. The clone was taken at e82e9c3 and built synthesis, floorplan, placement, the clock tree and the route there. Before the ECO stage began, the run was stopped and started again at b8d4768, which takes back e82e9c3's second ECO round (below) and changes no input of the earlier stages, so make kept their databases by their content hashes. It was stopped once more as the sign-off run began, to take the drc row off the pending list (681ae3e), and started again, when make found every stage up to date and went on to the sign-off steps. Every stage database of runs 13 is therefore what a clean checkout of 681ae3e builds.
+
+Sensor via stacks
+-----------------
+
+The two M7.W.2 markers of runs 11 and runs 12 lay on the 1.5 um wide M7 landings of the M6-to-M9 stacks that join the sensor's VDD bars to the M9 VDD strap. The stacks now take at most three columns of cuts (``add_pdn_connect -max_columns 3``, 8db2fc3), which keeps each M7 landing at 260 nm. ``signoff run --only clocks,drc`` on the final database of runs 13 (its own output folder, run beside the build) found no drc marker. Its only failure was the pending row itself (``nothing fails under the pending row vc_slice:drc:*: remove the row``), so the row was taken off before the whole run. The deck ran on 105 of the die's 522 windows, and the 65,888 markers of the 19 rules that stock blocks break too were not judged.
+
+Stages
+------
+
+Placement and the clock stage gave the figures of runs 12 exactly (the via stacks change no placement input). The route differs, because the stacks change the M7 blockages at the sensor.
+
+=============================================== ==================== ====================
+figure                                          runs 12              runs 13
+=============================================== ==================== ====================
+setup at SS, clock stage                        -102.1 ps, -40.1 ns  -102.1 ps, -40.1 ns
+hold at FF, clock stage                         -9.4 ps              -9.4 ps
+setup at SS, global-route parasitics            -111.2 ps            -104.7 ps, -53.9 ns
+setup at SS, extraction of the routed database  -223.1 ps, -255.4 ns -207.9 ps, -215.4 ns
+hold at FF, extraction of the routed database   -16.8 ps             -21.5 ps
+setup at SS after the ECO repair (estimate)     -162.5 ps, -95.1 ns  -158.3 ps, -108.4 ns
+setup at SS, final stage                        -225.9 ps, -287.9 ns -207.3 ps, -267.3 ns
+hold at FF, final stage                         -37.7 ps, -574.2 ps  -11.8 ps, -11.8 ps
+slew pins over the limit at SS, final stage     708                  652
+=============================================== ==================== ====================
+
+The route stage's global route ended without overflow (38.2% of the capacity, M2 55.6%), and detailed routing reached zero violations in 31 minutes (26.7 GB peak on 10 threads). The ECO stage's electrical repair inserted 704 buffers on 510 nets, its port buffers went on 117 ports, setup repair resized 1,223 cells (695 to a faster Vt) and split 23 loads, and hold repair inserted 1,024 hold cells. Its full reroute ended without overflow (38.3%) and with zero violations in 30 minutes (26.8 GB peak). The final database holds 118,226 standard cells, 30,385 um2 of cell area and 61% utilization. Hold at FF ends at -11.8 ps, against -37.7 ps in runs 12 with the same repair, so how much of the hold cells' margin the reroute takes depends on the route itself.
+
+Second ECO round
+----------------
+
+In runs 12 the ECO stage's full reroute lost what its repair had gained on the estimate (-162.5 ps), and its hold cells, sized on the old wires, left -37.7 ps of hold at FF. Three trials of a second round, a repair on the extraction of the rerouted wires, ran on the ECO database of runs 12 outside make. ``runs/13_eco_second_round.tcl`` is the script of the third, run by ``openroad`` with ``BUILD_DIR`` set to a folder of its own that held the ECO database as ``eco_first/vc_slice.odb``. None of them is in the flow.
+
+1. In the stage's own session, after its detailed route (e82e9c3), with ``global_route -start_incremental`` ahead of the repair. Tried in a session that ran ``global_route`` on the routed database first, which routed no net because every net had its wires, setup repair stopped with ``RSZ-0074`` (``Failed to build tree from global routes for pin 'rebuffer4253/Y' ... found route to 1 pins, expected 2``). Without that ``global_route``, the repair crashed in the global router's callback (``grt::GlobalRouter::addDirtyNet`` under ``dbInst::swapMaster``, from a Vt swap). With ``repair_design`` run first, as the first round does, the repair ran to its end. e82e9c3 was taken back (b8d4768).
+2. In a session of its own: electrical repair (155 slew and 16 capacitance nets, 183 buffers), setup repair on the worst 5% of 4,594 failing endpoints (669 cells resized, 499 of them to a faster Vt, 307 pin swaps) and hold repair (396 endpoints), then detailed placement of the changed cells alone and a new route for the 3,136 nets whose pins had changed or moved, with every other net keeping its wires. Detailed routing ended its first iteration with 6,031,838 violations and ``pin not visited`` errors on nets that the repair had not touched (``g_port[3].u_port.g_held[0].held``), as the 4,469-net reroute of runs 11 had, and the run was stopped.
+3. As the second, but with the wires of every other net destroyed and their guides kept, so that the detailed router routes the whole design again from guides that differ only on the 3,136 nets. Detailed routing reached zero violations in 32 minutes (25.9 GB peak on 10 threads).
+
+================================================ ==================== ==================== ====================
+figure (extraction of the routed database)       ECO of runs 12       third trial, repair  third trial, routed
+================================================ ==================== ==================== ====================
+setup at SS (WNS, TNS)                           -225.9 ps, -287.9 ns -184.8 ps, -179.1 ns -295.3 ps, -278.6 ns
+setup at FF                                      +95.3 ps             +155.1 ps            +139.1 ps
+hold at FF (WNS, TNS)                            -37.7 ps, -574.2 ps  +10.0 ps             -9.5 ps, -26.9 ps
+================================================ ==================== ==================== ====================
+
+The repair column is the repair's own estimate, before the route. Hold kept most of its gain through the route, and setup lost all of it. The worst path after the route launches from ``u_mhu.g_buffer[0].set[2]`` under the clock gate ``u_mhu.g_buffer[0].u_line_gate.u_icg_clone_2`` (clock at 372.0 ps) and ends at the enable of ``g_port[3].u_port.u_skid_head_gate.u_icg_clone_1``, whose clock pin sees the edge at 243.5 ps, so 128 ps of the miss come from the launch and capture clocks. On the data side the split buffer ``split10468`` (BUFx3) drives 45.0 fF at 149.8 ps of slew. A reroute of every net, even from the same guides, moves the wires that a repair was sized on. A round that keeps its gain needs a detailed route that adds only the new nets to the kept wires, which this router did not give in runs 11 or in the second trial.
