@@ -4,7 +4,7 @@ Silverton-VC is one slice of the shared vector cache of an eight-core vector pro
 
 ![routed vc_slice](doc/layout.png)
 
-The picture is the routed design of runs/12 after its ECO stage (make picture), drawn from the GDS with the signal layers only: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 black. The SRAM columns across the north carry M6 and M7 over them, the four logic channels between the columns hold the bank logic, and the sensor is the clear block in the crossbar band. `doc/placement.png` shows the placement of runs/09 by unit: SRAMs blue, banks green, miss unit orange, ports and crossbars yellow, ring node and counters magenta, the rest grey.
+The picture is the routed design of runs/13, built by `make signoff` from a clean checkout (make picture), drawn from the GDS with the signal layers only: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 black. The SRAM columns across the north carry M6 and M7 over them, the four logic channels between the columns hold the bank logic, and the sensor is the clear block in the crossbar band. `doc/placement.png` shows the placement of runs/09 by unit: SRAMs blue, banks green, miss unit orange, ports and crossbars yellow, ring node and counters magenta, the rest grey.
 
 The design is **not signed off**. The last whole `signoff run` is that of runs/12 (clock stage of 3a8dc8e, ECO stage of 21deef6, final stage of d1bde35, on the placement of runs/11). It ended SIGNOFF FAIL with 24 checks passing: clocks failed, because its slew miss was not yet on a pending row, and drc, slack and electrical stayed open on theirs. It reads setup -225.9 ps at SS at the ports' and the miss unit's clock-gate enables (runs/11: -345.3 ps), none at TT or FF, `fill_ready` 7.3 ps short through its port buffer, and hold -37.7 ps at FF on 96 scan and bank paths, because the ECO stage's hold cells were sized on the wires before its reroute. Electrical: 708 slew and 6 capacitance pins at SS, while `port_buffers` now passes. DRC: 2 M7.W.2 markers at the sensor's supply via stacks. Clocks: 3 register clock pins reach 61.6 ps of slew at TT against 60, after the ECO stage's reroute moved the clock wires. The shift-mode hold miss of runs/11 is gone, and lock, equiv, lvs, grid, ir, power, crossings, bench, coverage, mutants and gatesim pass. Each miss stands on a `signoff/pending` row (runs/12).
 
@@ -41,8 +41,8 @@ Function checks of the sign-off run of runs/12: bench 16 of 16 items, coverage f
 | --- | --- |
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan with power grid, global placement, scan stitch and detailed placement |
-| `make cts route eco final gds` | clock tree with hold repair; routing; the ECO stage (extraction of the routed database, electrical, setup and hold repair on its parasitics with the hold cells, and an incremental route); the final database with fill and extraction; and the GDS. `ROUTE_END_ITER` sets the last detailed-routing iteration (default 64; runs/09 ended with no violation after six) |
-| `make signoff` | everything to the GDS, the whole `signoff run`, and the project's own checks: scan shift through all 16 chains, a four-state reset simulation of the final netlist, the clock tree's latency, skew, port skew and slew, and the targets that sign-off does not measure (utilization, outline, SLVT share, sensor halo and drop, chain balance, pin order, routing layers), each with its bad-input case; run end to end in runs/11 on a build made by make in the same checkout, where it failed only in `check-clock` (skew); not yet run from a clean checkout |
+| `make cts route eco final gds` | clock tree with hold repair; routing; the ECO stage (extraction of the routed database, electrical, setup and hold repair on its parasitics with the hold cells, port buffers, and a new route of every signal net with the route stage's settings); the final database with fill and extraction; and the GDS. `ROUTE_END_ITER` sets the last detailed-routing iteration (default 64; runs/09 ended with no violation after six) |
+| `make signoff` | everything to the GDS, the whole `signoff run`, and the project's own checks: scan shift through all 16 chains, a four-state reset simulation of the final netlist, the clock tree's latency, skew, port skew and slew, and the targets that sign-off does not measure (utilization, outline, SLVT share, sensor halo and drop, chain balance, pin order, routing layers), each with its bad-input case; run from a clean checkout with an empty build folder in runs/13 |
 | `make views` | after `make signoff`: the hand-off views in `build/views/` (GDS, abstract LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, the mode SDCs and the sensor's views), each read back by the tool that will use it; `make pin-order` rewrites `doc/pin_order.rst` from them, and `make check-views-bad-input` shows the read-back failing on a renamed pin |
 | `make check-clock` | the clock report on the clock stage's database (`scripts/clock_report.tcl`) |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
