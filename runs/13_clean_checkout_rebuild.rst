@@ -47,3 +47,32 @@ hold at FF (WNS, TNS)                            -37.7 ps, -574.2 ps  +10.0 ps  
 ================================================ ==================== ==================== ====================
 
 The repair column is the repair's own estimate, before the route. Hold kept most of its gain through the route, and setup lost all of it. The worst path after the route launches from ``u_mhu.g_buffer[0].set[2]`` under the clock gate ``u_mhu.g_buffer[0].u_line_gate.u_icg_clone_2`` (clock at 372.0 ps) and ends at the enable of ``g_port[3].u_port.u_skid_head_gate.u_icg_clone_1``, whose clock pin sees the edge at 243.5 ps, so 128 ps of the miss come from the launch and capture clocks. On the data side the split buffer ``split10468`` (BUFx3) drives 45.0 fF at 149.8 ps of slew. A reroute of every net, even from the same guides, moves the wires that a repair was sized on. A round that keeps its gain needs a detailed route that adds only the new nets to the kept wires, which this router did not give in runs 11 or in the second trial.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran the whole ``signoff run`` on the final database and GDS of runs 13, then the project's own checks.
+
+================ ========================================================================
+check            result
+================ ========================================================================
+pass             size, structure, design, equiv, coverage, bench 16/16, gatesim 24/24,
+                 lvs, placement, grid, power (127.9 mW), drc, crossings, mutants,
+                 parasitics, corners, rtl, ir (1.98% on the worst rail), exceptions,
+                 constrained, sdc, routing, macros, goals
+slack            setup -199.4 ps at SS (4,278 of 47,717 endpoints, about -230 ns in all),
+                 worst from ``u_mhu.sequencer_active[1]`` to the enable of
+                 ``g_port[3].u_port.u_skid_head_gate.u_icg_clone_1``, none at TT or FF;
+                 hold -11.8 ps at FF on one scan path (``u_bank_0.result[58]`` to
+                 ``u_bank_3.g_queue[1].entry[3]/SI``) in both modes
+electrical       639 slew and 2 capacitance pins over at SS (worst 518.8 ps at
+                 ``_121630_/A1``), 125 and 3 at TT, 123 and 7 at FF
+clocks           slew 60.5 ps at TT on 2 register clock pins
+                 (``u_mhu.g_entry[10].g_target[3].target[1]``)
+================ ========================================================================
+
+The run ended ``SIGNOFF OPEN vc_slice (not signed off): 24 passed; open: slack, clocks, electrical``. lock was not applicable, because the clean clone has no locked copy beside it to compare. ``runs/signoff.csv`` holds this run's figures (``--record``). Of the 3,968 endpoints whose worst setup path at SS starts at an input port, 1,603 miss, and every output port meets its budget (read from the sign-off timing's path table of the functional mode at SS).
+
+Own checks, on the same database: targets 24 of 24 items (SLVT 17.1% of 118,249 cells, sensor pins 0.38% and 0.33% of drop), and, run beside the sign-off with make's ``-o`` on the built databases, scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, the clock report failing only its skew budget (73.6 ps against 60), and every bad-input case caught.
+
+``signoff run --release`` was started on the same databases beside the whole run, into a folder of its own.

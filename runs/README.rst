@@ -196,3 +196,13 @@ Each row is one run of the flow or of sign-off that decided something. ``runs/si
      - 0 router violations (route, third and fourth ECO routes); two ECO routes stopped with DRT-0206
      - 30,376 after the ECO repair
      - 12_setup_repair_after_the_tree.rst
+   * - clean-checkout make signoff, three-column sensor via stacks, second ECO round trials
+     - 8db2fc3, b8d4768, 681ae3e
+     - GDS, whole signoff from a clean checkout (OPEN)
+     - -102.1 (clock stage); -207.9 (routed, extracted); -207.3 (final); -199.4 (signoff, SS); -295.3 (second ECO round trial, not kept)
+     - -40,109 (clock stage); -215,449 (routed, extracted); -267,312 (final); -230,000 (signoff, SS)
+     - -9.4 (FF, clock stage); -21.5 (FF, routed); -11.8 (FF, signoff, one endpoint)
+     - 0 at 0.5 and 0.25
+     - 0 router violations (route and ECO route); drc clean
+     - 30,385 (final)
+     - 13_clean_checkout_rebuild.rst

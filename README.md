@@ -6,9 +6,9 @@ Silverton-VC is one slice of the shared vector cache of an eight-core vector pro
 
 The picture is the routed design of runs/13, built by `make signoff` from a clean checkout (make picture), drawn from the GDS with the signal layers only: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 black. The SRAM columns across the north carry M6 and M7 over them, the four logic channels between the columns hold the bank logic, and the sensor is the clear block in the crossbar band. `doc/placement.png` shows the placement of runs/09 by unit: SRAMs blue, banks green, miss unit orange, ports and crossbars yellow, ring node and counters magenta, the rest grey.
 
-The design is **not signed off**. The last whole `signoff run` is that of runs/12 (clock stage of 3a8dc8e, ECO stage of 21deef6, final stage of d1bde35, on the placement of runs/11). It ended SIGNOFF FAIL with 24 checks passing: clocks failed, because its slew miss was not yet on a pending row, and drc, slack and electrical stayed open on theirs. It reads setup -225.9 ps at SS at the ports' and the miss unit's clock-gate enables (runs/11: -345.3 ps), none at TT or FF, `fill_ready` 7.3 ps short through its port buffer, and hold -37.7 ps at FF on 96 scan and bank paths, because the ECO stage's hold cells were sized on the wires before its reroute. Electrical: 708 slew and 6 capacitance pins at SS, while `port_buffers` now passes. DRC: 2 M7.W.2 markers at the sensor's supply via stacks. Clocks: 3 register clock pins reach 61.6 ps of slew at TT against 60, after the ECO stage's reroute moved the clock wires. The shift-mode hold miss of runs/11 is gone, and lock, equiv, lvs, grid, ir, power, crossings, bench, coverage, mutants and gatesim pass. Each miss stands on a `signoff/pending` row (runs/12).
+The design is **not signed off**. The last whole `signoff run` is that of runs/13, the first `make signoff` from a clean checkout with an empty build folder (681ae3e). It ended SIGNOFF OPEN: every check passed or had nothing to judge except slack, electrical and clocks, which fail only on their `signoff/pending` rows. Setup misses by 199.4 ps at SS on 4,278 endpoints, worst at the ports' and the miss unit's clock-gate enables, and meets at TT and FF. Hold misses by 11.8 ps at FF on one scan path, because the ECO stage's full reroute moves the wires that its hold cells were sized on. Electrical: 639 slew and 2 capacitance pins over at SS, while `port_buffers` passes. Clocks: 2 register clock pins reach 60.5 ps of slew at TT against 60. DRC is clean since the sensor's via stacks were narrowed, and lock, equiv, lvs, grid, ir, power, crossings, bench, coverage, mutants and gatesim pass.
 
-Setup repair after the tree took setup at SS to -102.1 ps at the clock stage and -223.1 ps on the routed database's extraction (runs/11: -165.0 and -317.5 ps). The ECO stage's repair reached -162.5 ps on its estimate but lost it in the reroute, which now routes the whole design again with the route stage's settings (an incremental reroute left -892.5 ps). A second repair round on the rerouted wires is the next step.
+Setup repair after the tree takes setup at SS to -102.1 ps at the clock stage, -207.9 ps on the routed database's extraction and -158.3 ps on the ECO repair's estimate, which the ECO stage's reroute of every net gives back. Three trials of a second ECO round on the rerouted wires did not keep their gain (runs/13).
 
 The RTL is frozen as of commit 3411c22. A later change needs a reason from a report, a review finding or a failing test. The changes made since, with their reasons, are listed in the specification (RTL freeze).
 
@@ -16,24 +16,24 @@ The RTL is frozen as of commit 3411c22. A later change needs a reason from a rep
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | sign-off: WNS -225.9 ps, 4,214 of 47,717 endpoints, none at TT or FF; clock stage -102.1 ps; placed with ideal clocks -64.0 ps | runs/12 (3a8dc8e, 21deef6, d1bde35) |
-| hold at FF, 8 ps uncertainty | no negative slack | sign-off: -37.7 ps at FF on 96 endpoints in both modes, after the ECO stage's reroute; 3,010 hold cells at the tree and 947 in the ECO stage | runs/12 |
-| clock tree | 60 ps clock slew at TT, port registers within 47 ps | sign-off: slew 58.9 ps at TT, port registers within 45.2 ps at SS; own report: skew 73.6 ps at SS against its 60 ps budget, slew 59.1 ps at TT | runs/11 |
-| ring clock, asynchronous, 120 ps uncertainty | 4 ns | own report: skew 16.7 ps at SS; sign-off: port registers within 4.9 ps | runs/11 |
-| port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; `fill_ready` misses setup by 7.3 ps at SS through its port buffer, every other output meets it | runs/12 |
-| hit latency | at most 6 cycles | 5 cycles | sign-off bench, runs/11 |
-| four unit-stride hit streams | at least 3.2 elements a cycle | 3.981 | sign-off bench, runs/11 |
-| miss bandwidth in proportion to the entries | 16 / 172 = 0.093 lines a cycle | 0.0915 | sign-off bench, runs/11 |
-| outline | 1.6:1, long side south, at most 51,600 um2 | 287.28 x 179.55 um (51,581 um2) | runs/11 (goals pass) |
-| starting utilization | 53% | 53.8% at synthesis | runs/11 |
-| SLVT share | at most 35% of cells | 17.2% of 118,169 cells | runs/12 |
-| scan | 16 chains within 5% | 1,386 and 1,387 flops | runs/11 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | sign-off: WNS -199.4 ps, 4,278 of 47,717 endpoints, none at TT or FF; clock stage -102.1 ps; routed and extracted -207.9 ps | runs/13 (681ae3e) |
+| hold at FF, 8 ps uncertainty | no negative slack | sign-off: -11.8 ps at FF on one scan path in both modes; 3,010 hold cells at the tree and 1,024 in the ECO stage | runs/13 |
+| clock tree | 60 ps clock slew at TT, port registers within 47 ps | sign-off: slew 60.5 ps at TT on 2 pins, port registers within 47 ps; own report: skew 73.6 ps at SS against its 60 ps budget, slew 59.1 ps at TT, port registers within 31.4 ps at SS | runs/13 |
+| ring clock, asynchronous, 120 ps uncertainty | 4 ns | own report: skew 16.7 ps at SS, port registers within 4.1 ps | runs/13 |
+| port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; every output meets its budget at SS, while 1,603 of the 3,968 endpoints whose worst path at SS starts at an input port miss setup | runs/13 |
+| hit latency | at most 6 cycles | 5 cycles | sign-off bench, runs/13 |
+| four unit-stride hit streams | at least 3.2 elements a cycle | 3.981 | sign-off bench, runs/13 |
+| miss bandwidth in proportion to the entries | 16 / 172 = 0.093 lines a cycle | 0.0915 | sign-off bench, runs/13 |
+| outline | 1.6:1, long side south, at most 51,600 um2 | 287.28 x 179.55 um (51,581 um2) | runs/13 (goals pass) |
+| starting utilization | 53% | 53.8% at synthesis | runs/13 |
+| SLVT share | at most 35% of cells | 17.1% of 118,249 cells | runs/13 |
+| scan | 16 chains within 5% | 1,386 and 1,387 flops | runs/13 |
 | size | about 50,000 placed cells | 107,574 synthesized at 16 entries, the smallest legal size | runs/01, runs/11 |
-| signals M1 to M7, grid M8 and M9 | | signals on M2 to M7, 1,415,439 um, no router violation after six iterations of the ECO stage's route | runs/11 |
-| static IR drop | 3% per rail, 1% at the sensor pins | 1.98% on VDD and 1.85% on VSS; sensor pins 0.48% and 0.37% | runs/11 |
-| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: slack, electrical, drc and the clocks' slew at TT fail; LVS passes; DRC 2 M7.W.2 markers | runs/12 |
+| signals M1 to M7, grid M8 and M9 | | signals on M2 to M7, 1,372,901 um, no router violation in the route and ECO stages | runs/13 |
+| static IR drop | 3% per rail, 1% at the sensor pins | 1.98% on the worst rail; sensor pins 0.38% and 0.33% | runs/13 |
+| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, with slack, electrical and the clocks' slew at TT open on their pending rows; DRC and LVS pass | runs/13 |
 
-Function checks of the sign-off run of runs/12: bench 16 of 16 items, coverage full, mutants pass, gatesim 24 of 24, and the final netlist is proved equal to the synthesized one and to the RTL. The project's own checks on the same database: scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, targets 25 of 25 (SLVT 17.2%, sensor pins 0.48% and 0.37% of drop), and the clock report, which fails only its skew budget (73.6 ps against 60); every bad-input case is caught.
+Function checks of the sign-off run of runs/13: bench 16 of 16 items, coverage full, mutants pass, gatesim 24 of 24, and the final netlist is proved equal to the synthesized one and to the RTL. The project's own checks on the same database: scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, targets 25 of 25 (SLVT 17.1%, sensor pins 0.38% and 0.33% of drop), and the clock report, which fails only its skew budget (73.6 ps against 60); every bad-input case is caught.
 
 ## Using it
 
