@@ -29,7 +29,7 @@ item               value
 die                (0, 0) to (287.28, 179.55) um
 core               (2.16, 2.16) to (285.12, 177.39) um, 282.96 x 175.23 um
 rows               649 rows of 0.27 um, each of up to 5,240 sites of 0.054 um
-signal layers      M1 to M7 (runs 11 routed on M2 to M7)
+signal layers      M1 to M7 (runs 13 routed on M2 to M7)
 supply grid        M8 and M9
 ================== ==============================================================
 
@@ -46,7 +46,7 @@ Inside a south edge group ``valid`` comes first, then ``ready``, then the payloa
 
 The pins are placed by the floorplan script from the port names, in the order given in Silverton-VC interface (Pin order) and on the layers given in Silverton-VC slice specification (Floorplan). Every pin is 0.5 um deep and sits on a track of its layer. The project's target check of runs 11 read the pin sides, the south edge order and the layer alternation back from the final database, and passed.
 
-Silverton-VC pin order lists the edge, layer and centre of every pin, and the supply straps. ``make views`` writes it from the final database with ``scripts/pin_order.tcl``, and ``make pin-order`` copies it beside these notes, where it is committed. The committed table was generated from the final database of runs 11. It is the same line for line as the table of runs 07, because no pin has moved since. It must be regenerated whenever the floorplan moves a pin.
+Silverton-VC pin order lists the edge, layer and centre of every pin, and the supply straps. ``make views`` writes it from the final database with ``scripts/pin_order.tcl``, and ``make pin-order`` copies it beside these notes, where it is committed. The committed table was generated from the final database of runs 13. It is the same line for line as the tables of runs 07 and runs 11, because no pin has moved since. It must be regenerated whenever the floorplan moves a pin.
 
 Clocks
 ------
@@ -62,20 +62,20 @@ clock        pin                            func                shift           
 
 In functional mode the two clocks are asynchronous and need no phase or frequency relation at the top level. Every path between them is synchronized inside the slice (Crossings and asynchronous inputs). In scan shift the tester drives both clocks at 100 MHz, and the shift SDC takes both edges at the pins at the same time. The top level must therefore bring them to the slice in phase in shift, because one scan chain passes from ``clk`` flops to ``ring_clk`` flops and back through lockup latches (Scan).
 
-The clock arrival below was read from the sign-off timing of runs 11, in functional mode with the final extraction, at the 22,196 register and latch clock pins (the SRAMs and the sensor aside). The shift mode reads the same arrivals. The mean is the reference of the port budgets, and the last column gives how far the registers that capture from an input or launch to an output lie from it.
+The clock arrival below was read from the sign-off timing of runs 13, in functional mode with the final extraction, at the 22,196 register and latch clock pins (the SRAMs and the sensor aside). The shift mode reads the same arrivals. The mean is the reference of the port budgets, and the last column gives how far the registers that capture from an input or launch to an output lie from it.
 
 ============ ====== ====== ======== ========= ======== ===================
 clock        corner sinks  min (ps) mean (ps) max (ps) port registers (ps)
 ============ ====== ====== ======== ========= ======== ===================
-``clk``      SS     21,857 268.2    313.5     365.7    within 45.2
-``clk``      TT     21,857 203.8    234.2     278.9    within 36.4
-``clk``      FF     21,857 164.9    191.1     231.2    within 35.3
-``ring_clk`` SS     339    272.6    288.1     305.1    within 4.9
-``ring_clk`` TT     339    227.7    242.1     265.8    within 3.9
-``ring_clk`` FF     339    201.5    215.3     241.2    within 4.0
+``clk``      SS     21,857 286.0    321.5     373.9    within 36.7
+``clk``      TT     21,857 207.7    237.7     284.9    within 37.0
+``clk``      FF     21,857 163.3    191.2     235.6    within 38.4
+``ring_clk`` SS     339    279.4    295.6     314.6    within 3.9
+``ring_clk`` TT     339    233.9    248.8     274.9    within 3.7
+``ring_clk`` FF     339    207.3    221.6     249.9    within 3.7
 ============ ====== ====== ======== ========= ======== ===================
 
-``clk`` stays below the 420 ps of latency at SS that the specification allows, and every port register lies within 47 ps of the mean (Silverton-VC slice specification, Clocks and crossings). ``clk`` has 4,331 port registers and ``ring_clk`` 61. Over all its register clock pins ``clk`` spreads by 97.5 ps at SS. The project's clock report, which measures the clock stage's database with placement parasitics and counts the SRAM clock pins, reads 73.6 ps against its budget of 60 ps (Open misses).
+``clk`` stays below the 420 ps of latency at SS that the specification allows, and every port register lies within 47 ps of the mean (Silverton-VC slice specification, Clocks and crossings). ``clk`` has 4,331 port registers and ``ring_clk`` 61. Over all its register clock pins ``clk`` spreads by 87.9 ps at SS. The final stage's own report, over SS and FF with the 5% derates, gives 151.5 to 401.5 ps of latency on ``clk`` and 194.1 to 326.1 ps on ``ring_clk``. The project's clock report, which measures the clock stage's database with placement parasitics and counts the SRAM clock pins, reads 73.6 ps against its budget of 60 ps (Open misses).
 
 Constraints
 -----------
@@ -111,39 +111,39 @@ test controls     ``test_mode``, ``scan_en``    ``clk``      none, held at 0 300
 
 The scan budget in functional mode is 30% of the 941 ps core period. ``rst_n`` and ``ring_rst_n`` have no budget in either mode, since they are asynchronous (below).
 
-The budgets hold at the top level only if the neighbour's registers are clocked at the slice's mean arrival. The top-level clock must therefore reach the slice's ``clk`` pin earlier than the neighbour's port registers by the slice's mean latency at each corner (313.5, 234.2 and 191.1 ps at SS, TT and FF), and ``ring_clk`` by its own (288.1, 242.1 and 215.3 ps). The timing models carry the insertion delays of the tree on their clock pins (Timing models).
+The budgets hold at the top level only if the neighbour's registers are clocked at the slice's mean arrival. The top-level clock must therefore reach the slice's ``clk`` pin earlier than the neighbour's port registers by the slice's mean latency at each corner (321.5, 237.7 and 191.2 ps at SS, TT and FF), and ``ring_clk`` by its own (295.6, 248.8 and 221.6 ps). The timing models carry the insertion delays of the tree on their clock pins (Timing models).
 
-The slack at the ports in functional mode, from the sign-off timing of runs 11 with these budgets, is given below.
+The slack at the ports in functional mode, from the sign-off timing of runs 13 with these budgets, is given below.
 
 ================= ========= ================ ===============
 interface         direction setup at SS (ps) hold at FF (ps)
 ================= ========= ================ ===============
-network stop      in        -50.9            +17.3
-network stop      out       +139.6           +38.8
-memory side       in        -169.3           +16.9
-memory side       out       +42.2            +63.2
-register ring     in        +920.6           +6.6
-register ring     out       +1502.0          +13.8
-power manager     out       +392.1           +45.9
-scan              in        +277.3           +24.6
-scan              out       +434.1           +27.8
+network stop      in        -125.2           +3.3
+network stop      out       +71.1            +38.0
+memory side       in        -185.6           +0.4
+memory side       out       +3.6             +63.4
+register ring     in        +925.1           +2.8
+register ring     out       +1502.2          +14.5
+power manager     out       +382.9           +48.3
+scan              in        +322.8           +11.4
+scan              out       +387.8           +32.0
 ================= ========= ================ ===============
 
-Outputs are measured at their pins. Inputs are measured at the endpoints whose worst path starts at an input of the group, so an input path that lies behind a worse register path to the same endpoint is not counted. Every output meets its budget, and the worst is ``mreq_valid`` from the core reset synchronizer's ``stage3_port``. At SS 84 endpoints fed from inputs miss setup, and they are part of the setup miss (Open misses):
+Outputs are measured at their pins. Inputs are measured at the endpoints whose worst path starts at an input of the group, so an input path that lies behind a worse register path to the same endpoint is not counted. Every output meets its budget, and the worst is ``mreq_valid`` from the core reset synchronizer's ``stage3_port``, by 3.6 ps at SS. At SS 1,603 endpoints fed from inputs miss setup, and they are part of the setup miss (Open misses):
 
-- 45 from ``fill_valid``, worst -169.3 ps at the beat gate enable ``u_mhu.g_buffer[1].g_beat[3].u_beat_gate.u_icg/ENA``
-- 31 from ``mreq_ready``, worst -67.8 ps at ``u_mhu.mreq_valid``
-- 7 from request payloads, worst -50.9 ps from ``req1_payload[24]`` at ``g_port[1].u_port.skid_head_bank[0]``
-- 1 from a fill payload bit, -0.3 ps
+- 1,536 from ``rsp0_ready``, ``rsp1_ready`` and ``rsp2_ready``, worst -125.2 ps from ``rsp2_ready`` at ``g_port[2].u_port.rsp_head[40]``
+- 60 from ``fill_valid``, worst -185.6 ps at the beat gate enable ``u_mhu.g_buffer[1].g_beat[3].u_beat_gate.u_icg/ENA``
+- 4 from request payloads, worst -32.2 ps from ``req1_payload[30]`` at ``g_port[1].u_port.skid_head_bank[0]``
+- 3 from ``req3_valid``, worst -1.7 ps at the skid tail gate enable ``g_port[3].u_port.u_skid_tail_gate.u_icg/ENA``
 
-At TT every input meets setup, the worst by 18.7 ps (``fill_valid``). In shift every port meets setup by more than 5.7 ns at SS and hold by the same margins as in functional mode.
+At TT every input meets setup, the worst by 11.3 ps (``fill_valid``). Hold at FF is met on every port, but by less than 4 ps on the memory side, ring and network inputs (``fill_payload[114]``, ``ring_in_payload[3]`` and ``req1_payload[21]``), so the top level must not bring these inputs earlier than their budgets assume. In shift every port meets setup by more than 5.7 ns at SS and hold by the same margins as in functional mode.
 
 Crossings and asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In functional mode ``clk`` and ``ring_clk`` are asynchronous. Every path between them, in both directions, is bounded by ``set_max_delay -ignore_clock_latency`` of one core period (941 ps) with ``set_false_path -hold``, and the clocks are not grouped. The sensor alert and the two reset pins get the same bound from their own pins, because they belong to no clock. The reset pins carry an input delay of 0 with no clock, so that they are not reported as inputs without a delay.
 
-In shift both clocks come from the tester in phase, so paths from ``clk`` to ``ring_clk`` are timed as synchronous. This keeps the hold check on the chain through the lockup latch into the ring-domain flops. The hold check from ``clk`` to the D pins of ``u_ring_node.counter_copy`` and of ``u_ring_node.u_ack_sync.stage1`` is dropped, because these flops sit in a chain and take their scan inputs while ``scan_en`` is 1, so the core values at their D pins are never captured in shift. That exception was added after runs 11 (Open misses). Paths from ``ring_clk`` to ``clk`` carry only ``set_false_path -hold``, because every flop takes its scan input in shift and the ring flops end their chain. The alert and reset bounds stay at 941 ps, which is the longest ``set_max_delay`` that the specification allows.
+In shift both clocks come from the tester in phase, so paths from ``clk`` to ``ring_clk`` are timed as synchronous. This keeps the hold check on the chain through the lockup latch into the ring-domain flops. The hold check from ``clk`` to the D pins of ``u_ring_node.counter_copy`` and of ``u_ring_node.u_ack_sync.stage1`` is dropped, because these flops sit in a chain and take their scan inputs while ``scan_en`` is 1, so the core values at their D pins are never captured in shift. That exception was added in runs 12, and the shift-mode hold miss of runs 11 went with it. Paths from ``ring_clk`` to ``clk`` carry only ``set_false_path -hold``, because every flop takes its scan input in shift and the ring flops end their chain. The alert and reset bounds stay at 941 ps, which is the longest ``set_max_delay`` that the specification allows.
 
 The SDCs name one instance, ``u_sensor``, by the query ``get_pins -hierarchical *u_sensor/alert``, and the shift SDC also names the ring node's flops above. The sign-off configuration lists each crossing with its scheme and relies on the register names below in the flat netlist, where hierarchy is joined with dots. Synthesis must name each flop after the register bit it holds. The leading ``*`` matches the name whether it carries the instance path or the top-level net name.
 
@@ -223,7 +223,7 @@ Thermal sensor
 
 The sensor ``u_sensor`` (``thermal_sensor``, 12 x 9 um) sits in the crossbar band over the mean position of the four response pin groups, where the power density peaks. It is placed in R0 with its origin at (186.24, 35.52) um and its centre at (192.24, 40.02) um. Its body is 35.52 um from the south edge and at least 89 um from the others. A placement blockage keeps every cell out of a 4 um halo, from (182.24, 31.52) to (202.24, 48.52) um. Routing obstructions on M1 to M5 cover the sensor and its halo, so signals cross it only on M6 and M7. The project's target check of runs 11 found no cell in the halo and no signal wire below M6 over the sensor or its halo.
 
-The sensor draws 0.3 mA from VDD. Each of its supply pins is two M6 bars, strapped straight to the grid by via stacks to M9 at a cut pitch of 0.114 um, with an M8 pair of its own over the bars, clear of the array straps. The M7 landings of the ``VDD`` stacks carry the two open DRC markers (Open misses). The drop at its pins is given under Power.
+The sensor draws 0.3 mA from VDD. Each of its supply pins is two M6 bars, strapped straight to the grid by via stacks to M9 at a cut pitch of 0.114 um, with an M8 pair of its own over the bars, clear of the array straps. Each stack has three columns of cuts, so its M7 landing is 260 nm wide, within the 640 nm that M7.W.2 allows. The 1.5 um landings of runs 11 and 12 broke that rule twice under the ``VDD`` bars. The drop at its pins is given under Power.
 
 ================ ==================================================== ============ ===========================================
 sensor pin       connection                                           clock        requirement
@@ -235,15 +235,15 @@ sensor pin       connection                                           clock     
 ``alert``        synchronizers on ``clk`` and ``ring_clk``            none         asynchronous, 941 ps to the first stages
 ================ ==================================================== ============ ===========================================
 
-The ``ring_clk`` uncertainty of 120 ps applies to these checks. ``en`` and ``trim`` come from flops on the same clock, so those seven nets need 220 ps of hold margin at the sensor pins (100 ps hold plus 120 ps uncertainty). Hold repair put one hold cell on each of the seven nets. In runs 11 the sensor interface meets its timing at every corner, with the worst slacks below.
+The ``ring_clk`` uncertainty of 120 ps applies to these checks. ``en`` and ``trim`` come from flops on the same clock, so those seven nets need 220 ps of hold margin at the sensor pins (100 ps hold plus 120 ps uncertainty). Hold repair put one hold cell on each of the seven nets. In runs 13 the sensor interface meets its timing at every corner, with the worst slacks below.
 
 =================================== ==========
 check                               slack (ps)
 =================================== ==========
-``en`` and ``trim`` setup at SS     +2,939
-``en`` and ``trim`` hold at FF      +25.3
+``en`` and ``trim`` setup at SS     +2,940
+``en`` and ``trim`` hold at FF      +26.6
 ``code`` capture setup at SS        +2,136
-``alert`` to its first stages at SS +887.1
+``alert`` to its first stages at SS +889.4
 =================================== ==========
 
 The alert is asynchronous. It passes through a two-flop synchronizer and an output register on ``clk``, neither of them reset, and leaves the slice on the east edge as ``thermal_alert`` for the power manager. ``thermal_alert`` is therefore synchronous to ``clk``, follows the alert within four core cycles and carries the 375 ps budget of the power manager. A second two-flop synchronizer on ``ring_clk`` feeds SENSOR_STATUS bit 16.
@@ -262,7 +262,7 @@ chains                           flops each   at ``scan_out``
 1, 3, 5, 7, 8, 10, 12, 14, 15    1,387        inverted
 ================================ ============ ===============
 
-These are the chains of runs 11, 22,185 scan flops in all. Chain 3 holds the 334 ring-domain flops, between ``scan_lockup_3_0`` and ``scan_lockup_3_1``. The chains are balanced within 0.07%, against the specification's 5%. The project's scan shift simulation passed through all 16 chains of the final netlist of runs 11, with every flop checked over 64 cycles. In the shift timing of runs 11 the two lockup latches meet hold at FF by 30.4 and 32.3 ps. The equivalence checks of sign-off compare the netlists with ``scan_en`` at 0 only and leave ``scan_out`` out, so the chains rest on the scan shift simulation alone. The lengths and the order can change with every placement, so test patterns must be generated from the chain report of the delivered database (``scan_chains.txt`` in the build folder of the global placement stage).
+These are the chains of runs 13, 22,185 scan flops in all, the same lengths as in runs 11. Chain 3 holds the 334 ring-domain flops, between ``scan_lockup_3_0`` and ``scan_lockup_3_1``. The chains are balanced within 0.07%, against the specification's 5%. The project's scan shift simulation passed through all 16 chains of the final netlist of runs 11, with every flop checked over 64 cycles. In the shift timing of runs 13 the two lockup latches meet hold at FF by 33.0 and 32.5 ps. The equivalence checks of sign-off compare the netlists with ``scan_en`` at 0 only and leave ``scan_out`` out, so the chains rest on the scan shift simulation alone. The lengths and the order can change with every placement, so test patterns must be generated from the chain report of the delivered database (``scan_chains.txt`` in the build folder of the global placement stage).
 
 In shift every port except the clocks and resets has the tester's budget of 3000 ps (Port budgets). How the chain is timed where it crosses between the domains is given under Crossings and asynchronous inputs. The timing models are of functional mode only (Timing models).
 
