@@ -35,6 +35,10 @@ The RTL is frozen as of commit 3411c22. A later change needs a reason from a rep
 
 Function checks of the sign-off run of runs/13: bench 16 of 16 items, coverage full, mutants pass, gatesim 24 of 24, and the final netlist is proved equal to the synthesized one and to the RTL. The project's own checks on the same database: scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, targets 25 of 25 (SLVT 17.1%, sensor pins 0.38% and 0.33% of drop), and the clock report, which fails only its skew budget (73.6 ps against 60); every bad-input case is caught.
 
+## Release
+
+Release 1.0 is not signed off and has not been tagged. `signoff run --release` on the databases of runs/13 ended SIGNOFF FAIL with 25 checks passing, because slack (setup -199.4 ps at SS, hold -11.8 ps at FF), electrical (639 slew and 2 capacitance pins at SS) and the clocks' slew at TT (60.5 ps on 2 pins) fail under the release bars. The views of runs/13 and the integration notes are to be completed before the tag.
+
 ## Using it
 
 | command | what it does |
