@@ -402,24 +402,21 @@ C-2   clock tree: latency 335 to 639 ps at SS, gates two to four       open: the
                                                                        three attempts did not close it (runs 11, runs 12)
 C-3   power grid: 12.5% and 14.0% static drop (runs 07)                closed by runs 09: sign-off ir 1.98% on VDD and 1.84% on VSS, sensor pins
                                                                        0.48% and 0.38%
-C-4   data paths: 2,052 endpoints failing after the launch-to-capture  open: the RTL freeze changes are all made; sign-off setup at SS in runs
-      difference was removed (runs 07)                                 11 reads -345.3 ps; runs 12 added setup repair after the tree (-102.1 ps
-                                                                       at the clock stage, -223.1 ps on the routed database's extraction) and
-                                                                       sign-off reads -225.9 ps at SS, none at TT or FF
-C-5   hold: -124.1 ps at FF (runs 07)                                  open: sign-off hold in runs 11 is -8.5 ps at FF on 2 endpoints in the
-                                                                       functional mode and -153.2 ps at FF on 249 core-to-ring D pins in the
-                                                                       shift mode, which take their scan inputs in shift and whose check the
-                                                                       shift constraints drop since runs 12; after runs 12's ECO reroute the
-                                                                       final extraction reads -37.7 ps at FF
-C-6   electrical: 3,499 slew and 100 capacitance pins over at SS       open: 708 slew and 6 capacitance pins over at SS in runs 12 (776 and 9
-      (runs 07)                                                        in runs 11), worst 584.8 ps; ``port_buffers`` passes since the ECO stage
-                                                                       puts back the port buffers that repair removes (runs 12)
+C-4   data paths: 2,052 endpoints failing after the launch-to-capture  open: the RTL freeze changes are all made; setup repair after the tree
+      difference was removed (runs 07)                                 since runs 12; sign-off setup at SS reads -345.3 ps in runs 11, -225.9 ps
+                                                                       in runs 12 and -199.4 ps in runs 13, none at TT or FF; a second ECO round
+                                                                       did not keep its gain (runs 13)
+C-5   hold: -124.1 ps at FF (runs 07)                                  open: sign-off hold at FF reads -8.5 ps in runs 11, -37.7 ps in runs 12
+                                                                       after the ECO stage's full reroute, and -11.8 ps on one scan path in runs
+                                                                       13; the shift constraints drop the 249 core-to-ring D-pin checks since
+                                                                       runs 12
+C-6   electrical: 3,499 slew and 100 capacitance pins over at SS (runs open: 639 slew and 2 capacitance pins over at SS in runs 13 (708 and 6 in
+      07)                                                              runs 12, 776 and 9 in runs 11); ``port_buffers`` passes since runs 12
 C-7   crossings: each synchronizer's first stage fed two flops         closed by runs 09: the crossings check of sign-off passes
 C-8   sensor keep-out: an M5 wire crossed the halo (runs 07)           closed by runs 09: routing obstructions cover the halo on M1 to M5, and
                                                                        the targets check of the routed design passes ``sensor_routing``
-C-9   rebuild: ``make signoff`` never run end to end, ECO stage not    open: the ECO stage is a stage of make between route and final, and
-      scripted                                                         ``make signoff`` ran end to end on the build of runs 11, whose stages make
-                                                                       built in this checkout; not yet from a clean checkout, and the ECO stage
-                                                                       has not yet gained (runs 11: -317.5 to -345.3 ps; runs 12: -223.1 to
-                                                                       -225.9 ps with the full reroute)
+C-9   rebuild: ``make signoff`` never run end to end, ECO stage not    closed by runs 13 for the rebuild: ``make signoff`` ran from a clean
+      scripted                                                         checkout with an empty build folder, the ECO stage included, and ended
+                                                                       SIGNOFF OPEN; the ECO stage keeps the routed database's setup (-207.9 ps
+                                                                       before it, -207.3 ps after it) but not the gain of its repair
 ===== ================================================================ ==========================================================================
