@@ -16,7 +16,7 @@ tester           north, west,  ``test_mode`` and ``scan_en`` on the north edge, 
 supply           M9            ``VDD`` and ``VSS`` straps, fed at the bump sites given under Power
 ================ ============= =======================================================================
 
-The design is not signed off. The latest full run is runs 11, in which make built every stage from synthesis to the GDS, the ECO stage included, and the whole sign-off ran on the final database. It ended SIGNOFF OPEN with 25 checks passing, among them routing, ir, lvs, clocks and crossings. Slack, electrical and drc fail on the misses listed under Open misses. Every measured figure below comes from runs 11 unless another run is named.
+The design is not signed off. The latest full run is runs 13, in which ``make signoff`` built every stage from synthesis to the GDS, the ECO stage included, from a clean checkout, ran the whole sign-off on the final database and then the project's own checks. The sign-off ended SIGNOFF OPEN with 24 checks passing, among them drc, routing, ir, lvs and crossings. Slack, electrical and clocks stay open on the misses listed under Open misses. Every measured figure below comes from runs 13 unless another run is named.
 
 Outline and pins
 ----------------
@@ -44,7 +44,7 @@ north 4     M5, M7    ``scan_en``, ``test_mode``, ``clk``, ``rst_n``, west to ea
 
 Inside a south edge group ``valid`` comes first, then ``ready``, then the payload from bit 0 up, and buses on the other edges also run from bit 0 up. Successive pins alternate between the two layers of their edge. The south pins run from x = 4.140 to 283.152 um, 0.272 um apart on average. The west and east pins lie between y = 6.8 and 92.7 um, below the SRAM array, and the north pins between x = 142.1 and 145.2 um, over the clock trunk gap. The supply pins are the M9 straps, 35 for each net, 1.6 um wide at an 8 um pitch, the first ``VDD`` strap at x = 6.24 um and the first ``VSS`` strap at x = 10.24 um.
 
-The pins are placed by the floorplan script from the port names, in the order given in Silverton-VC interface (Pin order) and on the layers given in Silverton-VC slice specification (Floorplan). Every pin is 0.5 um deep and sits on a track of its layer. The project's target check of runs 11 read the pin sides, the south edge order and the layer alternation back from the final database, and passed.
+The pins are placed by the floorplan script from the port names, in the order given in Silverton-VC interface (Pin order) and on the layers given in Silverton-VC slice specification (Floorplan). Every pin is 0.5 um deep and sits on a track of its layer. The project's target check of runs 13 read the pin sides, the south edge order and the layer alternation back from the final database, and passed.
 
 Silverton-VC pin order lists the edge, layer and centre of every pin, and the supply straps. ``make views`` writes it from the final database with ``scripts/pin_order.tcl``, and ``make pin-order`` copies it beside these notes, where it is committed. The committed table was generated from the final database of runs 13. It is the same line for line as the tables of runs 07 and runs 11, because no pin has moved since. It must be regenerated whenever the floorplan moves a pin.
 
@@ -75,7 +75,7 @@ clock        corner sinks  min (ps) mean (ps) max (ps) port registers (ps)
 ``ring_clk`` FF     339    207.3    221.6     249.9    within 3.7
 ============ ====== ====== ======== ========= ======== ===================
 
-``clk`` stays below the 420 ps of latency at SS that the specification allows, and every port register lies within 47 ps of the mean (Silverton-VC slice specification, Clocks and crossings). ``clk`` has 4,331 port registers and ``ring_clk`` 61. Over all its register clock pins ``clk`` spreads by 87.9 ps at SS. The final stage's own report, over SS and FF with the 5% derates, gives 151.5 to 401.5 ps of latency on ``clk`` and 194.1 to 326.1 ps on ``ring_clk``. The project's clock report, which measures the clock stage's database with placement parasitics and counts the SRAM clock pins, reads 73.6 ps against its budget of 60 ps (Open misses).
+``clk`` stays below the 420 ps of latency at SS that the specification allows, and every port register lies within 47 ps of the mean (Silverton-VC slice specification, Clocks and crossings). ``clk`` has 4,331 port registers and ``ring_clk`` 61. Over all its register clock pins ``clk`` spreads by 87.9 ps at SS. The final stage's own report, over SS and FF with the 5% derates, gives 151.5 to 401.5 ps of latency on ``clk`` and 194.1 to 326.1 ps on ``ring_clk``. The project's clock report, which measures the clock stage's database with placement parasitics and counts the SRAM clock pins, reads 73.6 ps in runs 13 against its budget of 60 ps (Open misses).
 
 Constraints
 -----------
@@ -160,7 +160,7 @@ name                         scheme       register or pin                       
 ``u_core_reset_sync.stage3`` synchroniser core reset state into the ring node               1
 ============================ ============ ================================================= =========
 
-The last column is what the crossings check of runs 11 found under each entry, 265 in all, with no crossing left unlisted. The check searched the functional mode only. In shift the reset pins are listed as scheme other, because ``test_mode`` holds both synchronizer outputs inactive.
+The last column is what the crossings check of runs 13 found under each entry, 265 in all, with no crossing left unlisted. The check searched the functional mode only. In shift the reset pins are listed as scheme other, because ``test_mode`` holds both synchronizer outputs inactive.
 
 Known tool messages
 ~~~~~~~~~~~~~~~~~~~
@@ -188,7 +188,7 @@ Edge 1 is the first rising edge of ``clk`` at which ``rst_n`` is high, and ring 
 
 The network stop and the memory side must be reset with the core, because no response, fill or memory request survives a core reset. ``thermal_alert`` is not reset and keeps following the sensor. A ring reset returns SENSOR_CTRL to 0x40, which disables the sensor until the ring writes it again. The sensor model drives its alert only while enabled, so ``thermal_alert`` then stays low. In test mode both resets are held inactive inside the slice.
 
-In runs 11 the testbench's resets run, which applies each reset alone in mid-traffic and checks the first accepting edge after each, passed on the RTL and on the synthesized and final netlists. The project's four-state reset simulation of the final netlist found every valid and ready output and ``thermal_alert`` known in all 256 cycles from 8 cycles after both resets. It does not judge the payloads. ``mreq_payload``, ``rspN_payload`` and ``ring_out_payload`` held unknown bits in every one of those cycles, because their registers are not reset, so a top-level simulation must not expect known payload bits while valid is low.
+In runs 13 the testbench's resets run, which applies each reset alone in mid-traffic and checks the first accepting edge after each, passed on the RTL and on the synthesized and final netlists. The project's four-state reset simulation of the final netlist found every valid and ready output and ``thermal_alert`` known in all 256 cycles from 8 cycles after both resets. It does not judge the payloads. ``mreq_payload``, ``rspN_payload`` and ``ring_out_payload`` held unknown bits in every one of those cycles, because their registers are not reset, so a top-level simulation must not expect known payload bits while valid is low.
 
 Power
 -----
@@ -202,28 +202,28 @@ VDD   29.74 to 279.74, every 50  27.52 to 177.52, every 50  24    110
 VSS   4.74 to 254.74, every 50   2.52 to 152.52, every 50   24    121
 ===== ========================== ========================== ===== ======
 
-The chip's bumps, or the grid of the level above, must feed the slice at these sites, because the drop figures below assume them. The ir check is static, with ideal supplies at these points, at TT. Its load in runs 11 was 127.9 mW on the testbench's workload, about 183 mA on each rail. Of this, 94.1 mW is the Liberty power of every cell and macro under the workload's activity (71.9 mW of it in the 24 SRAMs), and 33.8 mW is the specification's macro power (16 x 1.8 mW + 8 x 0.6 mW in the SRAMs and 0.21 mW in the sensor), which sign-off adds on top. The drop is given as a share of the 0.7 V supply.
+The chip's bumps, or the grid of the level above, must feed the slice at these sites, because the drop figures below assume them. The ir check is static, with ideal supplies at these points, at TT. Its load in runs 13 was 127.9 mW on the testbench's workload, about 183 mA on each rail. Of this, 94.1 mW is the Liberty power of every cell and macro under the workload's activity (71.9 mW of it in the 24 SRAMs), and 33.8 mW is the specification's macro power (16 x 1.8 mW + 8 x 0.6 mW in the SRAMs and 0.21 mW in the sensor), which sign-off adds on top. The drop is given as a share of the 0.7 V supply.
 
 ============================= =========== =========== ================ ===============
-drop                          chip limit  slice limit runs 11          left to the
+drop                          chip limit  slice limit runs 13          left to the
                                                                        levels above
 ============================= =========== =========== ================ ===============
 ``VDD``                       3%          2.5%        1.98% (13.8 mV)  1.02%
 ``VSS``                       3%          2.5%        1.85% (12.9 mV)  1.15%
-``VDD`` at the sensor pins    1%          0.8%        0.48% (3.35 mV)  0.52%
-``VSS`` at the sensor pins    1%          0.8%        0.37% (2.61 mV)  0.63%
+``VDD`` at the sensor pins    1%          0.8%        0.38% (2.65 mV)  0.62%
+``VSS`` at the sensor pins    1%          0.8%        0.33% (2.32 mV)  0.67%
 ============================= =========== =========== ================ ===============
 
-The drops of the levels add. The chip limits of 3% on each rail and 1% at the sensor's supply pins cover the slice's own drop together with that of every level above it, down to the package. The slice keeps 2.5% and 0.8% as its own limits (Silverton-VC slice specification, Power grid), so at least 0.5% on each rail and 0.2% at the sensor are left to the levels above. The last column gives what is left on the figures of runs 11.
+The drops of the levels add. The chip limits of 3% on each rail and 1% at the sensor's supply pins cover the slice's own drop together with that of every level above it, down to the package. The slice keeps 2.5% and 0.8% as its own limits (Silverton-VC slice specification, Power grid), so at least 0.5% on each rail and 0.2% at the sensor are left to the levels above. The last column gives what is left on the figures of runs 13. The rail figures equal those of runs 11. The sensor pins read 0.10% and 0.04% less than in runs 11, and runs 13 is the first run with the sensor's three-column via stacks (Thermal sensor).
 
 The rail figures are the ir check of sign-off on the final database, and both rails are worst at the tag SRAM of bank 0 (``u_bank_0.u_tag.u_ram``, at (40.24, 140.78) um). The sensor figures come from the project's target check, which reads the voltages of the same check at the sensor's supply pins. All four are estimates, because the SRAMs and the sensor draw only what their Liberty views and the specification's figures give, and the activity comes from a simulation without cell delays, which leaves out glitch power. How the drop divides between M9, M8, the stacks and the rails was not measured.
 
 Thermal sensor
 --------------
 
-The sensor ``u_sensor`` (``thermal_sensor``, 12 x 9 um) sits in the crossbar band over the mean position of the four response pin groups, where the power density peaks. It is placed in R0 with its origin at (186.24, 35.52) um and its centre at (192.24, 40.02) um. Its body is 35.52 um from the south edge and at least 89 um from the others. A placement blockage keeps every cell out of a 4 um halo, from (182.24, 31.52) to (202.24, 48.52) um. Routing obstructions on M1 to M5 cover the sensor and its halo, so signals cross it only on M6 and M7. The project's target check of runs 11 found no cell in the halo and no signal wire below M6 over the sensor or its halo.
+The sensor ``u_sensor`` (``thermal_sensor``, 12 x 9 um) sits in the crossbar band over the mean position of the four response pin groups, where the power density peaks. It is placed in R0 with its origin at (186.24, 35.52) um and its centre at (192.24, 40.02) um. Its body is 35.52 um from the south edge and at least 89 um from the others. A placement blockage keeps every cell out of a 4 um halo, from (182.24, 31.52) to (202.24, 48.52) um. Routing obstructions on M1 to M5 cover the sensor and its halo, so signals cross it only on M6 and M7. The project's target check of runs 13 found no cell in the halo and no signal wire below M6 over the sensor or its halo.
 
-The sensor draws 0.3 mA from VDD. Each of its supply pins is two M6 bars, strapped straight to the grid by via stacks to M9 at a cut pitch of 0.114 um, with an M8 pair of its own over the bars, clear of the array straps. Each stack has three columns of cuts, so its M7 landing is 260 nm wide, within the 640 nm that M7.W.2 allows. The 1.5 um landings of runs 11 and 12 broke that rule twice under the ``VDD`` bars. The drop at its pins is given under Power.
+The sensor draws 0.3 mA from VDD. Each of its supply pins is two M6 bars, strapped straight to the grid by via stacks to M9 at a cut pitch of 0.114 um, with an M8 pair of its own over the bars, clear of the array straps. Each stack has three columns of cuts, so its M7 landing is 260 nm wide, within the 640 nm that M7.W.2 allows. The 1.5 um landings of runs 11 and runs 12 broke that rule twice under the ``VDD`` bars. The drop at its pins is given under Power.
 
 ================ ==================================================== ============ ===========================================
 sensor pin       connection                                           clock        requirement
@@ -262,7 +262,7 @@ chains                           flops each   at ``scan_out``
 1, 3, 5, 7, 8, 10, 12, 14, 15    1,387        inverted
 ================================ ============ ===============
 
-These are the chains of runs 13, 22,185 scan flops in all, the same lengths as in runs 11. Chain 3 holds the 334 ring-domain flops, between ``scan_lockup_3_0`` and ``scan_lockup_3_1``. The chains are balanced within 0.07%, against the specification's 5%. The project's scan shift simulation passed through all 16 chains of the final netlist of runs 11, with every flop checked over 64 cycles. In the shift timing of runs 13 the two lockup latches meet hold at FF by 33.0 and 32.5 ps. The equivalence checks of sign-off compare the netlists with ``scan_en`` at 0 only and leave ``scan_out`` out, so the chains rest on the scan shift simulation alone. The lengths and the order can change with every placement, so test patterns must be generated from the chain report of the delivered database (``scan_chains.txt`` in the build folder of the global placement stage).
+These are the chains of runs 13, 22,185 scan flops in all, the same lengths as in runs 11. Chain 3 holds the 334 ring-domain flops, between ``scan_lockup_3_0`` and ``scan_lockup_3_1``. The chains are balanced within 0.07%, against the specification's 5%. The project's scan shift simulation passed through all 16 chains of the final netlist of runs 13, with every flop checked over 64 cycles. In the shift timing of runs 13 the two lockup latches meet hold at FF by 33.0 and 32.5 ps. The equivalence checks of sign-off compare the netlists with ``scan_en`` at 0 only and leave ``scan_out`` out, so the chains rest on the scan shift simulation alone. The lengths and the order can change with every placement, so test patterns must be generated from the chain report of the delivered database (``scan_chains.txt`` in the build folder of the global placement stage).
 
 In shift every port except the clocks and resets has the tester's budget of 3000 ps (Port budgets). How the chain is timed where it crosses between the domains is given under Crossings and asynchronous inputs. The timing models are of functional mode only (Timing models).
 
@@ -313,7 +313,7 @@ Netlists, parasitics and constraints
 
 Both netlists are written from the final database by ``write_verilog``, without the fill, decap and tap cells (the kit's CORE SPACER and CORE WELLTAP cells). These cells are in the GDS, so a layout-versus-schematic comparison against ``vc_slice_pg.v`` must account for them. The netlist without supply pins is the one the final stage writes.
 
-The final stage extracts the parasitics once, with the platform's extraction rules, which describe a single corner. The three SPEF files are therefore copies of one extraction and have the same content, and sign-off read 261.1 pF of wire capacitance at every corner of runs 11. A driver whose net has no load has no parasitics. The final database of runs 11 has seven, two AND gates that drive ``u_mhu.mreq_stay[40]`` and ``[41]`` and five inverters named after registers (four reset synchronizer stages and ``g_port[1].u_port.replay_held``).
+The final stage extracts the parasitics once, with the platform's extraction rules, which describe a single corner. The three SPEF files are therefore copies of one extraction and have the same content, and sign-off read 253.1 pF of wire capacitance at every corner of runs 13. A driver whose net has no load has no parasitics. The final database of runs 11 has seven, two AND gates that drive ``u_mhu.mreq_stay[40]`` and ``[41]`` and five inverters named after registers (four reset synchronizer stages and ``g_port[1].u_port.replay_held``).
 
 The SDC files are the block's own and are not rewritten for the top level. They source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, and they name the SRAM cells, ``u_sensor/alert`` and, in shift, two groups of ring node flops inside the slice, which a top level that reads the model cannot see.
 
@@ -405,36 +405,33 @@ The SRAMs are simulated with ``models/fakeram_256x64.v`` and ``models/fakeram_32
 Open misses
 -----------
 
-The whole sign-off run of runs 11 ended ``SIGNOFF OPEN``. Each miss below stands in the block's list of open misses with its figure until a full run judges it again, and the views of runs 11 carry them all.
+The whole sign-off run of runs 13 ended ``SIGNOFF OPEN``. Each miss below stands in the block's list of open misses with its figure, and the views of runs 13 carry them all.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
 
    * - miss
-     - figure (runs 11)
+     - figure (runs 13)
      - cause
    * - ``vc_slice:slack:*``, setup
-     - -345.3 ps at SS on 5,375 of 47,717 endpoints (TNS -726.1 ns), and -26.4 ps at TT on 4. 84 of the endpoints at SS are fed from inputs (Port budgets).
-     - The worst path runs from ``g_port[2].u_port.head_select_high`` to the enable of a port 3 skid head gate clone, through an AOI21x1 that drives 25.3 fF and a BUFx2 that electrical repair inserted. The ECO stage, whose reroute covers every net, took setup from -317.5 ps on the routed database's extraction to -345.3 ps. The cause was not isolated further.
+     - -199.4 ps at SS on 4,278 of 47,717 endpoints (TNS -230.0 ns), none at TT or FF. 1,603 of the endpoints are fed from inputs (Port budgets).
+     - The worst path runs through 27 cells from ``u_mhu.sequencer_active[1]`` to the enable of ``g_port[3].u_port.u_skid_head_gate.u_icg_clone_1``. Its launch flop sees the clock at 367.6 ps and the gate's clock pin at 240.0 ps, so 128 ps of the miss come from the clock. The ECO stage's repair reached -158.3 ps on its estimate, and its reroute of every net took setup back to -207.3 ps at the final stage.
    * - ``vc_slice:slack:*``, hold
-     - -8.5 ps at FF on 2 scan paths, ``u_bank_0.result[58]`` to ``u_bank_3.g_queue[1].entry[3]`` and ``u_mhu.bus_message[64]`` to ``[62]`` (-5.0 ps).
-     - The ECO stage's hold repair reached +10.0 ps on the extraction before its reroute of every net, and the final extraction reads -8.5 ps. The two paths were not traced further.
-   * - ``vc_slice:slack:*``, shift-mode hold
-     - -153.2 ps at FF on 251 endpoints (-94.9 ps at SS, -133.2 ps at TT). 249 of them end at ``u_ring_node.counter_copy`` and ``u_ring_node.u_ack_sync.stage1``, and 2 are the scan paths above.
-     - The hold checks from ``clk`` into those two groups, where the ring clock arrives 69 ps after ``clk`` at FF and carries its 120 ps uncertainty. Hold repair runs in functional mode only.
+     - -11.8 ps at FF on one scan path, ``u_bank_0.result[58]`` to ``u_bank_3.g_queue[1].entry[3]``, in both modes.
+     - The ECO stage's hold cells are sized on the wires before its reroute of every net (runs 12: -37.7 ps on 96 endpoints with the same repair).
    * - ``vc_slice:electrical:*``
-     - 776 pins over the 320 ps slew limit and 9 over capacitance at SS (384 and 10 at TT, 302 and 10 at FF), the worst slew 961 ps and the worst load 30 fF against 23.04 fF. 91 ports meet logic with no buffer between (``fill_ready``, ``fill_valid``, ``mreq_valid`` and 88 more).
-     - The worst pins are the test enables of bank 1's outbound queue gate clones, on the net of a repair buffer of placement (``net2584``, 39 pins over about 80 um), which neither electrical repair after it changed. The unbuffered ports are not yet traced.
-   * - ``vc_slice:drc:*``
-     - 2 M7.W.2 markers (M7 wider than 640 nm) at (190.24, 42.26) and (190.24, 42.90) um, inside the sensor's outline.
-     - The M7 landings, 1.5 um wide, of the M6-to-M9 via stacks that join the sensor's ``VDD`` bars to the M9 ``VDD`` strap at x = 189.44 to 191.04 um. Via arrays no wider than 640 nm on M7 will remove them, and are not yet in the flow.
+     - 639 pins over the 320 ps slew limit and 2 over capacitance at SS (125 and 3 at TT, 123 and 7 at FF), the worst slew 518.8 ps at ``_121630_/A1`` and the worst load 25.9 fF against 23.04 fF at ``_117465_/Y``. Every port has its buffer.
+     - Electrical repair runs in the ECO stage before the reroute of every net, and the final extraction is not repaired again. Many of the worst pins are the test enables of clock gate clones in bank 1 and the miss unit. The pins were not traced further.
+   * - ``vc_slice:clocks:slew/*``
+     - 60.5 ps at TT on 2 register clock pins of the miss unit's target entries (``u_mhu.g_entry[10].g_target[3].target[1]``) against 60 ps, in both modes.
+     - The ECO stage's reroute moves the clock wires. The clock stage's database reads 59.1 ps.
    * - ``clock_report/skew``
      - 73.6 ps at SS over 21,881 clock pins, against the 60 ps budget.
-     - The latest sinks hang on the largest clock gates and the earliest on the smallest, so leaf sizing cannot close it.
+     - The latest sinks hang on the largest clock gates and the earliest on the smallest. Three attempts in runs 11 and runs 12 did not close it.
 
-The shift-mode hold miss came from the hold checks that the shift SDC now drops (Crossings and asynchronous inputs). It is expected to go with that change and leave the two scan paths of the functional hold miss, but no full run has judged it yet. The clock and ECO stages have also changed since runs 11 (setup repair with the built tree, electrical repair without BUFx2 and BUFx3 cells), and no full run has judged them either.
+The two M7.W.2 markers of runs 11 and runs 12 at the sensor's via stacks are gone, and the drc check of runs 13 passed. The shift-mode hold miss of runs 11 has been gone since runs 12. A second ECO round on the rerouted wires was tried outside the flow and not kept, because its own reroute of every net lost its setup gain again.
 
-Some checks were not made in full. The DRC deck of sign-off ran on 105 of the die's 522 windows, and the 65,699 markers of the 19 rules that stock blocks also break were not judged. ASAP7 has no LVS deck, so the lvs check traced the GDS's metal and vias to the cells' pins and extracted no device, with the SRAMs and the sensor taken as their LEF pins. One set of RC rules serves every corner. Timing through the SRAMs and the power and drop figures are estimates (Power). ``make signoff`` has not yet run from a clean checkout, since runs 11 ran it on a build that make had made in the same checkout.
+Some checks were not made in full. The DRC deck of sign-off ran on 105 of the die's 522 windows, and the 65,888 markers of the 19 rules that stock blocks also break were not judged. ASAP7 has no LVS deck, so the lvs check traced the GDS's metal and vias to the cells' pins and extracted no device, with the SRAMs and the sensor taken as their LEF pins. The crossings check searched the functional mode only. One set of RC rules serves every corner. Timing through the SRAMs and the power and drop figures are estimates (Power).
 
-For the top level this means that the GDS of runs 11 has no short or open in the traced metal and two M7 width markers at the sensor, that the sensor's interface timing and drop limit are met, and that the setup at SS, the unbuffered ports and the slew of the test enables are not yet clean.
+For the top level this means that the GDS of runs 13 has no short or open in the traced metal and no DRC marker in the windows checked, that the sensor's interface timing and drop limit are met, and that setup at SS, one hold path at FF, 639 slew and 2 capacitance pins at SS and the slew at two register clock pins at TT are not yet clean.
