@@ -16,7 +16,7 @@ tester           north, west,  ``test_mode`` and ``scan_en`` on the north edge, 
 supply           M9            ``VDD`` and ``VSS`` straps, fed at the bump sites given under Power
 ================ ============= =======================================================================
 
-The design is not signed off. The latest full run is runs 13, in which ``make signoff`` built every stage from synthesis to the GDS, the ECO stage included, from a clean checkout, ran the whole sign-off on the final database and then the project's own checks. The sign-off ended SIGNOFF OPEN with 24 checks passing, among them drc, routing, ir, lvs and crossings. Slack, electrical and clocks stay open on the misses listed under Open misses. Every measured figure below comes from runs 13 unless another run is named.
+The design is not signed off. The latest full run is runs 13, in which ``make signoff`` ran from a clean checkout. It built every stage from synthesis to the GDS, the ECO stage included, ran the whole sign-off on the final database and then the project's own checks, and ``make views`` built the views from the same database. The sign-off ended SIGNOFF OPEN with 24 checks passing, among them drc, routing, ir, lvs and crossings. Slack, electrical and clocks stay open on the misses listed under Open misses. Of the project's own checks only the clock report fails, on its skew budget. Every measured figure below comes from runs 13 unless another run is named.
 
 Outline and pins
 ----------------
@@ -136,7 +136,7 @@ Outputs are measured at their pins. Inputs are measured at the endpoints whose w
 - 4 from request payloads, worst -32.2 ps from ``req1_payload[30]`` at ``g_port[1].u_port.skid_head_bank[0]``
 - 3 from ``req3_valid``, worst -1.7 ps at the skid tail gate enable ``g_port[3].u_port.u_skid_tail_gate.u_icg/ENA``
 
-At TT every input meets setup, the worst by 11.3 ps (``fill_valid``). Hold at FF is met on every port, but by less than 4 ps on the memory side, ring and network inputs (``fill_payload[114]``, ``ring_in_payload[3]`` and ``req1_payload[21]``), so the top level must not bring these inputs earlier than their budgets assume. In shift every port meets setup by more than 5.7 ns at SS and hold by the same margins as in functional mode.
+At TT every input meets setup, the worst by 11.3 ps (``fill_valid``). Hold at FF is met on every port, but by less than 4 ps on the memory side, ring and network inputs (``fill_payload[114]``, ``ring_in_payload[3]`` and ``req1_payload[21]``), so these inputs must not change before the slice's mean clock arrival at any corner. In shift every port meets setup by more than 5.7 ns at SS and hold by the same margins as in functional mode.
 
 Crossings and asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +269,7 @@ In shift every port except the clocks and resets has the tester's budget of 3000
 Views
 -----
 
-``make views`` builds the hand-off views of ``vc_slice`` into ``build/views`` from the final database and the files that the final stage writes beside it (DEF, SPEF and GDS). If the final database and GDS exist, they are taken as they are and not rebuilt, so after ``make signoff`` the target only reads them. The views are rebuilt when the content of an input changes, and every view is then read back by the tool that will use it (below). Nothing in ``build/views`` is committed. ``make views`` was run on the final database of runs 11, and every read-back step passed.
+``make views`` builds the hand-off views of ``vc_slice`` into ``build/views`` from the final database and the files that the final stage writes beside it (DEF, SPEF and GDS). If the final database and GDS exist, they are taken as they are and not rebuilt, so after ``make signoff`` the target only reads them. The views are rebuilt when the content of an input changes, and every view is then read back by the tool that will use it (below). Nothing in ``build/views`` is committed. ``make views`` was run on the final database of runs 13, and every read-back step passed.
 
 ============================================= =====================================================================
 file                                          contents
@@ -285,7 +285,7 @@ file                                          contents
 ``pin_order.rst``                             Silverton-VC pin order
 ============================================= =====================================================================
 
-In runs 11 the GDS and the final database that ``make views`` read have the same hashes as the inputs that sign-off recorded. The SDCs are copied as they stand when the views are built, so the views of runs 11 hold the shift SDC of runs 11, without the exception added since (Crossings and asynchronous inputs).
+In runs 13 the GDS and the final database that ``make views`` read have the same hashes as the inputs that sign-off recorded. The SDCs are copied as they stand when the views are built, so the views of runs 13 hold the SDCs that sign-off timed.
 
 Slice abstract
 ~~~~~~~~~~~~~~
@@ -313,7 +313,7 @@ Netlists, parasitics and constraints
 
 Both netlists are written from the final database by ``write_verilog``, without the fill, decap and tap cells (the kit's CORE SPACER and CORE WELLTAP cells). These cells are in the GDS, so a layout-versus-schematic comparison against ``vc_slice_pg.v`` must account for them. The netlist without supply pins is the one the final stage writes.
 
-The final stage extracts the parasitics once, with the platform's extraction rules, which describe a single corner. The three SPEF files are therefore copies of one extraction and have the same content, and sign-off read 253.1 pF of wire capacitance at every corner of runs 13. A driver whose net has no load has no parasitics. The final database of runs 11 has seven, two AND gates that drive ``u_mhu.mreq_stay[40]`` and ``[41]`` and five inverters named after registers (four reset synchronizer stages and ``g_port[1].u_port.replay_held``).
+The final stage extracts the parasitics once, with the platform's extraction rules, which describe a single corner. The three SPEF files are therefore copies of one extraction and have the same content, and sign-off read 253.1 pF of wire capacitance at every corner of runs 13. A driver whose net has no load has no parasitics. The final database of runs 13 has seven, as in runs 11, two AND gates that drive ``u_mhu.mreq_stay[40]`` and ``[41]`` and five inverters named after registers (four reset synchronizer stages and ``g_port[1].u_port.replay_held``).
 
 The SDC files are the block's own and are not rewritten for the top level. They source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, and they name the SRAM cells, ``u_sensor/alert`` and, in shift, two groups of ring node flops inside the slice, which a top level that reads the model cannot see.
 
@@ -329,7 +329,7 @@ Read-back
    * - view
      - tool
      - check
-     - runs 11
+     - runs 13
    * - LEF
      - OpenROAD
      - read with the technology LEF under a wrapper that instantiates ``vc_slice``, generated from the final DEF's pins. Every pin of the DEF is in the LEF and the reverse, with the same direction, edge, layers and shapes, and every wrapper port connects.
@@ -347,7 +347,7 @@ Read-back
      - top cell ``vc_slice`` alone, and every pin label on its own pin's layer and shape in the LEF, with no label for any other name.
      - pass, 1,167 of 1,167 labels
 
-``vc_slice_pg.v`` is not read back, because the kit's SRAM Liberty files have no supply pins and OpenSTA warns on every SRAM's ``VDD`` and ``VSS``. ``make check-views-bad-input`` renames ``rsp1_valid`` in a copy of the abstract (``tests/cases/renamed_lef_pin.py``) and must see ``FAIL lef_pins: rsp1_valid of the DEF is not in the LEF`` from the LEF step and ``FAIL gds_labels: pin rsp1_vld of the LEF has no label`` from the GDS step. It was seen to fail so on the views of runs 07, and was not run on the views of runs 11.
+``vc_slice_pg.v`` is not read back, because the kit's SRAM Liberty files have no supply pins and OpenSTA warns on every SRAM's ``VDD`` and ``VSS``. ``make check-views-bad-input`` renames ``rsp1_valid`` in a copy of the abstract (``tests/cases/renamed_lef_pin.py``) and must see ``FAIL lef_pins: rsp1_valid of the DEF is not in the LEF`` from the LEF step and ``FAIL gds_labels: pin rsp1_vld of the LEF has no label`` from the GDS step. It was seen to fail so on the views of runs 07, and was not run on the views of runs 11 to 13.
 
 Sensor views
 ------------
