@@ -37,7 +37,7 @@ Function checks of the sign-off run of runs/13: bench 16 of 16 items, coverage f
 
 ## Release
 
-Release 1.0 is not signed off and has not been tagged. `signoff run --release` on the databases of runs/13 ended SIGNOFF FAIL with 25 checks passing, because slack (setup -199.4 ps at SS, hold -11.8 ps at FF), electrical (639 slew and 2 capacitance pins at SS) and the clocks' slew at TT (60.5 ps on 2 pins) fail under the release bars. `make views` built every view of runs/13 and each read-back passed; the integration notes are still to be brought to runs/13 in full before the tag.
+Release 1.0 is not signed off and has not been tagged. `signoff run --release` on the databases of runs/13 ended SIGNOFF FAIL with 25 checks passing, because slack (setup -199.4 ps at SS, hold -11.8 ps at FF), electrical (639 slew and 2 capacitance pins at SS) and the clocks' slew at TT (60.5 ps on 2 pins) fail under the release bars. `make views` built every view of runs/13 and each read-back passed, and the integration notes give the figures of runs/13.
 
 ## Using it
 
