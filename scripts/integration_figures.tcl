@@ -97,7 +97,13 @@ foreach clock [all_clocks] {
     if {[string match fakeram_* $master] || $master eq "thermal_sensor"} {
       continue
     }
-    dict set arrivals [get_full_name $cell] [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    # OpenSTA passes no edge through a clock gate whose test pin is held at 1,
+    # so in shift most registers see no clock here at all
+    if {$arrival eq "-INF"} {
+      error "$name reaches [get_full_name $pin] with no arrival"
+    }
+    dict set arrivals [get_full_name $cell] $arrival
   }
   if {[dict size $arrivals] == 0} {
     error "$name reaches no register or latch clock pin"
@@ -197,6 +203,57 @@ foreach {interface patterns} $interfaces {
         $slack $failing $where]
     }
   }
+}
+
+# worst path of one check
+proc worst_path {what args} {
+  set worst ""
+  foreach path_end [find_timing_paths {*}$args -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  if {$worst eq ""} {
+    error "$what has no timed path"
+  }
+  return $worst
+}
+
+# sensor interface
+set sensor [get_cells -quiet -filter "ref_name == thermal_sensor" *]
+if {[llength $sensor] != 1} {
+  error "found [llength $sensor] thermal_sensor instances, not one"
+}
+set sensor_name [get_full_name $sensor]
+set controls [get_pins [list $sensor_name/en $sensor_name/trim*]]
+set codes [get_pins $sensor_name/code*]
+# the alert pin has no arc (STA-1554) but still starts its set_max_delay paths
+set alert [get_pins $sensor_name/alert]
+emit ""
+emit [format "%-18s %9s  %s" check slack_ps "worst endpoint"]
+foreach {check what args} [list \
+    "en trim setup" "$sensor_name/en and trim setup" [list -to $controls -path_delay max] \
+    "en trim hold" "$sensor_name/en and trim hold" [list -to $controls -path_delay min] \
+    "code setup" "$sensor_name/code capture" [list -from $codes -path_delay max] \
+    "alert max delay" "$sensor_name/alert" [list -from $alert -path_delay max]] {
+  lassign [worst_path $what {*}$args] slack end
+  emit [format "%-18s %+9.1f  %s" $check $slack $end]
+}
+
+# lockup latches
+set latches [get_cells -quiet scan_lockup_*]
+if {[llength $latches] == 0} {
+  error "no scan_lockup_* latch in $design"
+}
+emit ""
+emit [format "%-18s %-18s %9s %9s" latch cell setup_ps hold_ps]
+foreach latch $latches {
+  set name [get_full_name $latch]
+  set data [get_pins $name/D]
+  set setup [lindex [worst_path "$name/D setup" -to $data -path_delay max] 0]
+  set hold [lindex [worst_path "$name/D hold" -to $data -path_delay min] 0]
+  emit [format "%-18s %-18s %+9.1f %+9.1f" $name [get_property $latch ref_name] $setup $hold]
 }
 
 set out_dir [env_or FIGURES_OUT $build_dir/$stage]
