@@ -4,7 +4,7 @@ Silverton-VC is one slice of the shared vector cache of an eight-core vector pro
 
 ![routed vc_slice](doc/layout.png)
 
-The picture is the routed design of runs/13, built by `make signoff` from a clean checkout (make picture), drawn from the GDS with the signal layers only: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 black. The SRAM columns across the north carry M6 and M7 over them, the four logic channels between the columns hold the bank logic, and the sensor is the clear block in the crossbar band. `doc/placement.png` shows the placement of runs/09 by unit: SRAMs blue, banks green, miss unit orange, ports and crossbars yellow, ring node and counters magenta, the rest grey.
+The picture is the routed design of runs/15, built by `make signoff` from a clean checkout (make picture), drawn from the GDS with the signal layers only: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 black. The SRAM columns across the north carry M6 and M7 over them, the four logic channels between the columns hold the bank logic, and the sensor is the clear block in the crossbar band. `doc/placement.png` shows the placement of runs/09 by unit: SRAMs blue, banks green, miss unit orange, ports and crossbars yellow, ring node and counters magenta, the rest grey.
 
 The design is **not signed off**. The last whole `signoff run` is that of runs/13, the first `make signoff` from a clean checkout with an empty build folder (681ae3e). It ended SIGNOFF OPEN: every check passed or had nothing to judge except slack, electrical and clocks, which fail only on their `signoff/pending` rows. Setup misses by 199.4 ps at SS on 4,278 endpoints, worst at the ports' and the miss unit's clock-gate enables, and meets at TT and FF. Hold misses by 11.8 ps at FF on one scan path, because the ECO stage's full reroute moves the wires that its hold cells were sized on. Electrical: 639 slew and 2 capacitance pins over at SS, while `port_buffers` passes. Clocks: 2 register clock pins reach 60.5 ps of slew at TT against 60. DRC is clean since the sensor's via stacks were narrowed, and lock, equiv, lvs, grid, ir, power, crossings, bench, coverage, mutants and gatesim pass.
 
