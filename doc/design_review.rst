@@ -404,23 +404,29 @@ C-3   power grid: 12.5% and 14.0% static drop (runs 07)                closed by
                                                                        0.48% and 0.38%
 C-4   data paths: 2,052 endpoints failing after the launch-to-capture  open: the RTL freeze changes are all made; setup repair after the tree
       difference was removed (runs 07)                                 since runs 12; sign-off setup at SS reads -345.3 ps in runs 11, -225.9 ps
-                                                                       in runs 12 and -199.4 ps in runs 13 and runs 14 (TNS -230 ns and -155.3
-                                                                       ns, with the correlated wire model of runs 14), none at TT or FF; a
-                                                                       second ECO round did not keep its gain (runs 13)
+                                                                       in runs 12, -199.4 ps in runs 13 and runs 14 and -204.9 ps in runs 15
+                                                                       (TNS -230 ns, -155.3 ns and -149.2 ns), none at TT or FF; a second ECO
+                                                                       round did not keep its gain (runs 13); the worst paths run from the
+                                                                       miss unit's state through 30 cells and more to the ports' credit
+                                                                       counts and skid-head clock-gate enables, which needs an RTL change
 C-5   hold: -124.1 ps at FF (runs 07)                                  open: sign-off hold at FF reads -8.5 ps in runs 11, -37.7 ps in runs 12
-                                                                       after the ECO stage's full reroute, -11.8 ps on one scan path in runs 13
-                                                                       and -9.2 ps on five in runs 14; a 25 ps ECO margin stopped with RSZ-0060
-                                                                       (runs 14); the shift constraints drop the 249 core-to-ring D-pin checks
-                                                                       since runs 12
-C-6   electrical: 3,499 slew and 100 capacitance pins over at SS (runs open: 106 slew pins and no capacitance pin over at SS in runs 14, with
-      07)                                                              the correlated wire model and the ECO repair 20% inside the limits (639
-                                                                       and 2 in runs 13, 708 and 6 in runs 12, 776 and 9 in runs 11);
-                                                                       ``port_buffers`` passes since runs 12
+                                                                       after the ECO stage's full reroute, -11.8 ps on one scan path in runs 13,
+                                                                       -9.2 ps on five in runs 14 and -5.3 ps on 11 endpoints in runs 15; a 25
+                                                                       ps ECO margin stopped with RSZ-0060 (runs 14); the shift constraints drop
+                                                                       the 249 core-to-ring D-pin checks since runs 12
+C-6   electrical: 3,499 slew and 100 capacitance pins over at SS (runs open: 95 slew pins and no capacitance pin over at SS in runs 15 (106 in
+      07)                                                              runs 14), with the correlated wire model and the ECO repair 20% inside
+                                                                       the limits (639 and 2 in runs 13, 708 and 6 in runs 12, 776 and 9 in runs
+                                                                       11); the worst are the test enables of bank 5's entry clock gates on one
+                                                                       repair buffer after the reroute; ``port_buffers`` passes since runs 12
 C-7   crossings: each synchronizer's first stage fed two flops         closed by runs 09: the crossings check of sign-off passes
 C-8   sensor keep-out: an M5 wire crossed the halo (runs 07)           closed by runs 09: routing obstructions cover the halo on M1 to M5, and
                                                                        the targets check of the routed design passes ``sensor_routing``
-C-9   rebuild: ``make signoff`` never run end to end, ECO stage not    closed by runs 13 for the rebuild: ``make signoff`` ran from a clean
-      scripted                                                         checkout with an empty build folder, the ECO stage included, and ended
-                                                                       SIGNOFF OPEN; the ECO stage keeps the routed database's setup (-207.9 ps
-                                                                       before it, -207.3 ps after it) but not the gain of its repair
+C-9   rebuild: ``make signoff`` never run end to end, ECO stage not    closed by runs 13 for the rebuild, and again by runs 15 on a replaced
+      scripted                                                         machine: ``make signoff`` ran from a clean checkout with an empty build
+                                                                       folder, the ECO stage included, and ended SIGNOFF OPEN; the stages
+                                                                       repeat exactly through the clock stage and differ by some picoseconds
+                                                                       from global route on (runs 15); the ECO stage keeps the routed
+                                                                       database's setup (-221.9 ps before it, -204.9 ps after it in runs 15)
+                                                                       but not the gain of its repair (-151.3 ps on its estimate)
 ===== ================================================================ ==========================================================================

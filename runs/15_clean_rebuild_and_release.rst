@@ -35,12 +35,36 @@ The worst slew pins of the final stage are the test enables of the entry clock g
 Sign-off
 --------
 
-TBD
+The whole ``signoff run`` of ``make signoff`` began on the final database and GDS at 04:50 and ended ``SIGNOFF OPEN vc_slice (not signed off): 24 passed; open: slack, clocks, electrical`` after 104 minutes, with lock, frozen, antenna, rebuilt, levels, faults and record not applicable (lock because the clone lay outside the project's working area). It wrote its figures to ``runs/signoff.csv``.
+
+================ ========================================================================
+check            result
+================ ========================================================================
+pass             size, structure, design, equiv, placement, coverage, grid, bench 16/16,
+                 gatesim 24/24, mutants, power (128.0 mW), lvs, crossings, rtl, macros,
+                 drc, parasitics, corners, exceptions, constrained, sdc, ir (1.98% on
+                 VDD, 1.85% on VSS), routing (1,384,069 um of wire on M2 to M7,
+                 1,647,116 vias), goals
+slack            setup -204.9 ps at SS on 3,229 of 47,717 endpoints (149.2 ns in all),
+                 worst from ``u_mhu.g_buffer[0].set[3]`` through 33 cells to
+                 ``g_port[1].u_port.used[1]``, none at TT or FF; hold -5.3 ps at FF on 11
+                 of 47,461 endpoints (15.7 ps in all), worst ``u_bank_1.result[60]`` to
+                 ``u_bank_4.g_queue[0].entry[113]/SI``, in both modes
+electrical       slew over 320 ps on 95 pins at SS, 60 at TT and 58 at FF in both modes,
+                 no capacitance pin; worst 443.9 ps at
+                 ``u_bank_5.g_queue[4].u_entry_gate.u_icg/SE`` (SS)
+clocks           clock slew 62.2 ps at TT against 60 ps on 2 of 22,196 register clock
+                 pins (``u_mhu.g_entry[2].g_target[2].target[0]``), in both modes
+================ ========================================================================
+
+Against runs 14, worst setup is 5.5 ps worse and the failing endpoints 7% fewer, hold at FF 3.9 ps better with no miss at TT, ``fill_ready`` meets its output budget, and the slew pins at SS fall from 106 to 95. The worst setup path launches from the miss unit's fill buffer (its clock pin at 358.2 ps) and is captured by a port's credit count (at 302.5 ps), with 1,051 ps of data path: the logic between the miss unit's state and the ports' flow control is deeper than one period even with ideal clocks. The next paths end at the ports' skid-head clock-gate enables, as in runs 13 and runs 14. Both classes need the RTL change to the skid head and its grant that is the next step of closure, not a flow setting.
+
+The worst slew pins are the 32 test enables of bank 5's entry clock gates on ``net10098``, which one BUFx6f repair buffer drives over about 70 x 50 um with 47 fF of wire after the ECO stage's reroute. Case analysis holds that net at 0 in functional mode, so no timing path crosses it, and only the slew limit binds.
 
 Release run
 -----------
 
-TBD
+``signoff run signoff/vc_slice.toml --release`` began at 04:50 beside the whole run, into its own output folder, and had not ended when this part of the record was written.
 
 Views
 -----

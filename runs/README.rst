@@ -216,3 +216,13 @@ Each row is one run of the flow or of sign-off that decided something. ``runs/si
      - 0 router violations (route and ECO route); ECO stage with a 25 ps hold margin stopped with RSZ-0060
      - 30,612 (final)
      - 14_wire_model_correlation.rst
+   * - clean-checkout rebuild of the correlated flow on a replaced machine, whole signoff, views, release run
+     - ddd025d
+     - GDS, whole signoff from a clean checkout with an empty build folder, views, signoff --release
+     - -168.7 (clock stage); -221.9 (routed, extracted); -204.9 (final); -204.9 (signoff, SS)
+     - -100,210 (clock stage); -170,652 (routed, extracted); -148,320 (final)
+     - -9.3 (FF, clock stage); -20.3 (FF, routed); -5.3 (FF, final)
+     - 0 at 0.5 and 0.25
+     - 0 router violations (route and ECO route); drc clean
+     - 30,616 (final)
+     - 15_clean_rebuild_and_release.rst
