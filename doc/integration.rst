@@ -16,7 +16,7 @@ tester           north, west,  ``test_mode`` and ``scan_en`` on the north edge, 
 supply           M9            ``VDD`` and ``VSS`` straps, fed at the bump sites given under Power
 ================ ============= =======================================================================
 
-The design is not signed off. The latest full run is runs 13, in which ``make signoff`` ran from a clean checkout. It built every stage from synthesis to the GDS, the ECO stage included, ran the whole sign-off on the final database and then the project's own checks, and ``make views`` built the views from the same database. The sign-off ended SIGNOFF OPEN with 24 checks passing, among them drc, routing, ir, lvs and crossings. Slack, electrical and clocks stay open on the misses listed under Open misses. Of the project's own checks only the clock report fails, on its skew budget. Every measured figure below comes from runs 13 unless another run is named.
+The design is not signed off. The latest full run is runs 15, in which ``make signoff`` ran from a clean checkout. It built every stage from synthesis to the GDS, the ECO stage included, ran the whole sign-off on the final database and then the project's own checks, and ``make views`` built the views from the same database. The sign-off of runs 15 ended SIGNOFF OPEN with 24 checks passing, among them drc, routing, ir, lvs and crossings. Slack, electrical and clocks stay open on the misses listed under Open misses. Lock, frozen, antenna, rebuilt, levels, faults and record did not apply, lock because the run was made outside the project's working area. Of the project's own checks of runs 15 only the clock report fails, on its skew budget. The target check passed 25 of 25 items, the scan shift simulation 16 of 16 chains and the four-state reset simulation 12 of 12 outputs. Every measured figure below comes from runs 15 unless another run is named.
 
 Outline and pins
 ----------------
@@ -29,7 +29,7 @@ item               value
 die                (0, 0) to (287.28, 179.55) um
 core               (2.16, 2.16) to (285.12, 177.39) um, 282.96 x 175.23 um
 rows               649 rows of 0.27 um, each of up to 5,240 sites of 0.054 um
-signal layers      M1 to M7 (runs 13 routed on M2 to M7)
+signal layers      M1 to M7 (runs 15 routed on M2 to M7)
 supply grid        M8 and M9
 ================== ==============================================================
 
@@ -44,9 +44,9 @@ north 4     M5, M7    ``scan_en``, ``test_mode``, ``clk``, ``rst_n``, west to ea
 
 Inside a south edge group ``valid`` comes first, then ``ready``, then the payload from bit 0 up, and buses on the other edges also run from bit 0 up. Successive pins alternate between the two layers of their edge. The south pins run from x = 4.140 to 283.152 um, 0.272 um apart on average. The west and east pins lie between y = 6.8 and 92.7 um, below the SRAM array, and the north pins between x = 142.1 and 145.2 um, over the clock trunk gap. The supply pins are the M9 straps, 35 for each net, 1.6 um wide at an 8 um pitch, the first ``VDD`` strap at x = 6.24 um and the first ``VSS`` strap at x = 10.24 um.
 
-The pins are placed by the floorplan script from the port names, in the order given in Silverton-VC interface (Pin order) and on the layers given in Silverton-VC slice specification (Floorplan). Every pin is 0.5 um deep and sits on a track of its layer. The project's target check of runs 13 read the pin sides, the south edge order and the layer alternation back from the final database, and passed.
+The pins are placed by the floorplan script from the port names, in the order given in Silverton-VC interface (Pin order) and on the layers given in Silverton-VC slice specification (Floorplan). Every pin is 0.5 um deep and sits on a track of its layer. The project's target check of runs 15 read the pin sides (1,165 of 1,165 signal ports), the south edge order and the layer alternation back from the final database, and passed.
 
-Silverton-VC pin order lists the edge, layer and centre of every pin, and the supply straps. ``make views`` writes it from the final database with ``scripts/pin_order.tcl``, and ``make pin-order`` copies it beside these notes, where it is committed. The committed table was generated from the final database of runs 13. It is the same line for line as the tables of runs 07 and runs 11, because no pin has moved since. It must be regenerated whenever the floorplan moves a pin.
+Silverton-VC pin order lists the edge, layer and centre of every pin, and the supply straps. ``make views`` writes it from the final database with ``scripts/pin_order.tcl``, and ``make pin-order`` copies it beside these notes, where it is committed. In runs 15 ``make pin-order`` wrote a table equal line for line to the committed one, which is also the table of runs 07, runs 11 and runs 13, because no pin has moved since. It must be regenerated whenever the floorplan moves a pin.
 
 Clocks
 ------
@@ -62,20 +62,20 @@ clock        pin                            func                shift           
 
 In functional mode the two clocks are asynchronous and need no phase or frequency relation at the top level. Every path between them is synchronized inside the slice (Crossings and asynchronous inputs). In scan shift the tester drives both clocks at 100 MHz, and the shift SDC takes both edges at the pins at the same time. The top level must therefore bring them to the slice in phase in shift, because one scan chain passes from ``clk`` flops to ``ring_clk`` flops and back through lockup latches (Scan).
 
-The clock arrival below was read from the sign-off timing of runs 13, in functional mode with the final extraction, at the 22,196 register and latch clock pins (the SRAMs and the sensor aside). The shift mode reads the same arrivals. The mean is the reference of the port budgets, and the last column gives how far the registers that capture from an input or launch to an output lie from it.
+The clock arrival below was read by ``scripts/integration_figures.tcl`` on the final database of runs 15, with the final SPEF and the functional SDC, one corner a session. The sinks are the register and latch clock pins, 22,196 in all, with the SRAMs and the sensor left out. The mean is the arithmetic mean of their arrivals. The budget column is the mean that ``at_mean_arrival`` computes over every sink of the tree, which is the reference of the port budgets. The port registers are those that capture from an input or launch to an output, and the last column gives the largest distance of one of them from the arithmetic mean. The script reads functional mode only, because in shift OpenSTA passes no edge through the clock gates (Known tool messages).
 
-============ ====== ====== ======== ========= ======== ===================
-clock        corner sinks  min (ps) mean (ps) max (ps) port registers (ps)
-============ ====== ====== ======== ========= ======== ===================
-``clk``      SS     21,857 286.0    321.5     373.9    within 36.7
-``clk``      TT     21,857 207.7    237.7     284.9    within 37.0
-``clk``      FF     21,857 163.3    191.2     235.6    within 38.4
-``ring_clk`` SS     339    279.4    295.6     314.6    within 3.9
-``ring_clk`` TT     339    233.9    248.8     274.9    within 3.7
-``ring_clk`` FF     339    207.3    221.6     249.9    within 3.7
-============ ====== ====== ======== ========= ======== ===================
+============ ====== ====== ======== ========= =========== ======== ============== ===========
+clock        corner sinks  min (ps) mean (ps) budget (ps) max (ps) port registers within (ps)
+============ ====== ====== ======== ========= =========== ======== ============== ===========
+``clk``      SS     21,857 302.7    344.0     320.3       383.9    4,331          33.8
+``clk``      TT     21,857 219.9    253.7     236.6       292.0    4,331          33.3
+``clk``      FF     21,857 174.3    203.6     190.1       241.4    4,331          32.5
+``ring_clk`` SS     339    272.1    283.6     264.3       292.4    61             5.4
+``ring_clk`` TT     339    225.4    235.3     220.0       243.0    61             5.1
+``ring_clk`` FF     339    198.3    207.4     194.3       214.5    61             5.0
+============ ====== ====== ======== ========= =========== ======== ============== ===========
 
-``clk`` stays below the 420 ps of latency at SS that the specification allows, and every port register lies within 47 ps of the mean (Silverton-VC slice specification, Clocks and crossings). ``clk`` has 4,331 port registers and ``ring_clk`` 61. Over all its register clock pins ``clk`` spreads by 87.9 ps at SS. The final stage's own report, over SS and FF with the 5% derates, gives 151.5 to 401.5 ps of latency on ``clk`` and 194.1 to 326.1 ps on ``ring_clk``. The project's clock report, which measures the clock stage's database with placement parasitics and counts the SRAM clock pins, reads 73.6 ps in runs 13 against its budget of 60 ps (Open misses).
+``clk`` stays below the 420 ps of latency at SS that the specification allows, and every port register lies within 33.8 ps of the arithmetic mean, against the 47 ps of Silverton-VC slice specification (Clocks and crossings). The farthest ``clk`` port register is ``g_port[1].u_port.skid_tail[107]`` at every corner. The budgets count from a reference 23.7 ps earlier than the arithmetic mean at SS, the mean over every sink of the tree, and the clocks check of sign-off puts the port registers within 30.8 ps of it at SS (47 ps allowed). Over all its register clock pins ``clk`` spreads by 81.2 ps at SS and ``ring_clk`` by 20.3 ps. The final stage's own report, over SS and FF with the 5% derates, gives 151.3 to 383.9 ps of latency at the rising edge on ``clk`` and 173.6 to 292.4 ps on ``ring_clk``. The project's clock report, which measures the clock stage's database with placement parasitics and counts the SRAM clock pins, read 73.7 ps in runs 15 against its budget of 60 ps (Open misses).
 
 Constraints
 -----------
@@ -111,32 +111,30 @@ test controls     ``test_mode``, ``scan_en``    ``clk``      none, held at 0 300
 
 The scan budget in functional mode is 30% of the 941 ps core period. ``rst_n`` and ``ring_rst_n`` have no budget in either mode, since they are asynchronous (below).
 
-The budgets hold at the top level only if the neighbour's registers are clocked at the slice's mean arrival. The top-level clock must therefore reach the slice's ``clk`` pin earlier than the neighbour's port registers by the slice's mean latency at each corner (321.5, 237.7 and 191.2 ps at SS, TT and FF), and ``ring_clk`` by its own (295.6, 248.8 and 221.6 ps). The timing models carry the insertion delays of the tree on their clock pins (Timing models).
+The budgets hold at the top level only if the neighbour's registers are clocked at the slice's mean arrival. The top-level clock must therefore reach the slice's ``clk`` pin earlier than the neighbour's port registers by the slice's mean latency at each corner, which in runs 15 is 320.3, 236.6 and 190.1 ps at SS, TT and FF, and ``ring_clk`` by its own (264.3, 220.0 and 194.3 ps). These are the budget column of the clock table (Clocks). The timing models carry the insertion delays of the tree on their clock pins (Timing models).
 
-The slack at the ports in functional mode, from the sign-off timing of runs 13 with these budgets, is given below.
+The slack at the ports in functional mode with these budgets was read by ``scripts/integration_figures.tcl`` on the final database of runs 15, in the same sessions as the clock table. Earlier runs read these figures from the sign-off timing itself.
 
 ================= ========= ================ ===============
 interface         direction setup at SS (ps) hold at FF (ps)
 ================= ========= ================ ===============
-network stop      in        -125.2           +3.3
-network stop      out       +71.1            +38.0
-memory side       in        -185.6           +0.4
-memory side       out       +3.6             +63.4
-register ring     in        +925.1           +2.8
-register ring     out       +1502.2          +14.5
-power manager     out       +382.9           +48.3
-scan              in        +322.8           +11.4
-scan              out       +387.8           +32.0
+network stop      in        -98.7            +1.1
+network stop      out       +69.0            +41.7
+memory side       in        -171.6           +13.8
+memory side       out       +4.1             +57.2
+register ring     in        +862.7           +1.5
+register ring     out       +1520.5          +14.4
+power manager     out       +374.7           +53.5
+scan              in        +349.4           +14.4
+scan              out       +370.3           +35.1
 ================= ========= ================ ===============
 
-Outputs are measured at their pins. Inputs are measured at the endpoints whose worst path starts at an input of the group, so an input path that lies behind a worse register path to the same endpoint is not counted. Every output meets its budget, and the worst is ``mreq_valid`` from the core reset synchronizer's ``stage3_port``, by 3.6 ps at SS. At SS 1,603 endpoints fed from inputs miss setup, and they are part of the setup miss (Open misses):
+Outputs are measured at their pins. Inputs are measured at the endpoints whose worst path starts at an input of the group, so an input path that lies behind a worse register path to the same endpoint is not counted. Every output meets its budget, and the worst is ``fill_ready`` from the core reset synchronizer's ``stage3_port``, by 4.1 ps at SS. At SS 1,524 endpoints fed from inputs miss setup, and they are part of the setup miss (Open misses):
 
-- 1,536 from ``rsp0_ready``, ``rsp1_ready`` and ``rsp2_ready``, worst -125.2 ps from ``rsp2_ready`` at ``g_port[2].u_port.rsp_head[40]``
-- 60 from ``fill_valid``, worst -185.6 ps at the beat gate enable ``u_mhu.g_buffer[1].g_beat[3].u_beat_gate.u_icg/ENA``
-- 4 from request payloads, worst -32.2 ps from ``req1_payload[30]`` at ``g_port[1].u_port.skid_head_bank[0]``
-- 3 from ``req3_valid``, worst -1.7 ps at the skid tail gate enable ``g_port[3].u_port.u_skid_tail_gate.u_icg/ENA``
+- 1,435 of the 3,205 endpoints behind the network stop inputs, worst -98.7 ps from ``rsp2_ready`` at ``g_port[2].u_port.rsp_head[37]``
+- 89 of the 1,240 endpoints behind the memory side inputs, worst -171.6 ps from ``fill_valid`` at the beat gate enable ``u_mhu.g_buffer[0].g_beat[3].u_beat_gate.u_icg_clone_1/ENA``
 
-At TT every input meets setup, the worst by 11.3 ps (``fill_valid``). Hold at FF is met on every port, but by less than 4 ps on the memory side, ring and network inputs (``fill_payload[114]``, ``ring_in_payload[3]`` and ``req1_payload[21]``), so these inputs must not change before the slice's mean clock arrival at any corner. In shift every port meets setup by more than 5.7 ns at SS and hold by the same margins as in functional mode.
+At TT every input meets setup, the worst by 17.1 ps (``fill_valid``). Hold at FF is met on every port, but by less than 2 ps on the network and ring inputs (``req1_payload[27]`` by 1.1 ps and ``ring_in_payload[1]`` by 1.5 ps), so these inputs must not change before the slice's mean clock arrival at any corner. Shift mode was not read by the script. The sign-off timing of runs 15 in shift, with the tester's budgets, meets setup at every port by at least 5.66 ns at SS, the least at the ring inputs (``ring_in_payload[32]``), and hold at FF by the same margins as in functional mode (the table above).
 
 Crossings and asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,7 +158,7 @@ name                         scheme       register or pin                       
 ``u_core_reset_sync.stage3`` synchroniser core reset state into the ring node               1
 ============================ ============ ================================================= =========
 
-The last column is what the crossings check of runs 13 found under each entry, 265 in all, with no crossing left unlisted. The check searched the functional mode only. In shift the reset pins are listed as scheme other, because ``test_mode`` holds both synchronizer outputs inactive.
+The last column is what the crossings check of runs 15 found under each entry, 265 in all, with no crossing left unlisted. The check searched the functional mode only. In shift the reset pins are listed as scheme other, because ``test_mode`` holds both synchronizer outputs inactive.
 
 Known tool messages
 ~~~~~~~~~~~~~~~~~~~
@@ -188,7 +186,7 @@ Edge 1 is the first rising edge of ``clk`` at which ``rst_n`` is high, and ring 
 
 The network stop and the memory side must be reset with the core, because no response, fill or memory request survives a core reset. ``thermal_alert`` is not reset and keeps following the sensor. A ring reset returns SENSOR_CTRL to 0x40, which disables the sensor until the ring writes it again. The sensor model drives its alert only while enabled, so ``thermal_alert`` then stays low. In test mode both resets are held inactive inside the slice.
 
-In runs 13 the testbench's resets run, which applies each reset alone in mid-traffic and checks the first accepting edge after each, passed on the RTL and on the synthesized and final netlists. The project's four-state reset simulation of the final netlist found every valid and ready output and ``thermal_alert`` known in all 256 cycles from 8 cycles after both resets. It does not judge the payloads. ``mreq_payload``, ``rspN_payload`` and ``ring_out_payload`` held unknown bits in every one of those cycles, because their registers are not reset, so a top-level simulation must not expect known payload bits while valid is low.
+In runs 15 the testbench's resets run, which applies each reset alone in mid-traffic and checks the first accepting edge after each, passed on the RTL and on the synthesized and final netlists. The project's four-state reset simulation of the final netlist of runs 15 found every valid and ready output and ``thermal_alert`` known in all 256 cycles from 8 cycles after both resets. It does not judge the payloads. ``mreq_payload``, ``rspN_payload`` and ``ring_out_payload`` held unknown bits in every one of those cycles, because their registers are not reset, so a top-level simulation must not expect known payload bits while valid is low.
 
 Power
 -----
@@ -202,26 +200,26 @@ VDD   29.74 to 279.74, every 50  27.52 to 177.52, every 50  24    110
 VSS   4.74 to 254.74, every 50   2.52 to 152.52, every 50   24    121
 ===== ========================== ========================== ===== ======
 
-The chip's bumps, or the grid of the level above, must feed the slice at these sites, because the drop figures below assume them. The ir check is static, with ideal supplies at these points, at TT. Its load in runs 13 was 127.9 mW on the testbench's workload, about 183 mA on each rail. Of this, 94.1 mW is the Liberty power of every cell and macro under the workload's activity (71.9 mW of it in the 24 SRAMs), and 33.8 mW is the specification's macro power (16 x 1.8 mW + 8 x 0.6 mW in the SRAMs and 0.21 mW in the sensor), which sign-off adds on top. The drop is given as a share of the 0.7 V supply.
+The chip's bumps, or the grid of the level above, must feed the slice at these sites, because the drop figures below assume them. The ir check is static, with ideal supplies at these points, at TT. Its load in runs 15 was 128.0 mW on the testbench's workload, about 183 mA on each rail. Of this, 94.2 mW is the Liberty power of every cell and macro under the workload's activity (71.9 mW of it in the 24 SRAMs), and 33.8 mW is the specification's macro power (16 x 1.8 mW + 8 x 0.6 mW in the SRAMs and 0.21 mW in the sensor), which sign-off adds on top. The drop is given as a share of the 0.7 V supply.
 
-============================= =========== =========== ================ ===============
-drop                          chip limit  slice limit runs 13          left to the
-                                                                       levels above
-============================= =========== =========== ================ ===============
-``VDD``                       3%          2.5%        1.98% (13.8 mV)  1.02%
-``VSS``                       3%          2.5%        1.85% (12.9 mV)  1.15%
-``VDD`` at the sensor pins    1%          0.8%        0.38% (2.65 mV)  0.62%
-``VSS`` at the sensor pins    1%          0.8%        0.33% (2.32 mV)  0.67%
-============================= =========== =========== ================ ===============
+============================= =========== =========== ==================== ===============
+drop                          chip limit  slice limit runs 15              left to the
+                                                                           levels above
+============================= =========== =========== ==================== ===============
+``VDD``                       3%          2.5%        1.98% (13.8 mV)      1.02%
+``VSS``                       3%          2.5%        1.85% (12.9 mV)      1.15%
+``VDD`` at the sensor pins    1%          0.8%        0.38% (2.65 mV)      0.62%
+``VSS`` at the sensor pins    1%          0.8%        0.33% (2.32 mV)      0.67%
+============================= =========== =========== ==================== ===============
 
-The drops of the levels add. The chip limits of 3% on each rail and 1% at the sensor's supply pins cover the slice's own drop together with that of every level above it, down to the package. The slice keeps 2.5% and 0.8% as its own limits (Silverton-VC slice specification, Power grid), so at least 0.5% on each rail and 0.2% at the sensor are left to the levels above. The last column gives what is left on the figures of runs 13. The rail figures equal those of runs 11. The sensor pins read 0.10% and 0.04% less than in runs 11, and runs 13 is the first run with the sensor's three-column via stacks (Thermal sensor).
+The drops of the levels add. The chip limits of 3% on each rail and 1% at the sensor's supply pins cover the slice's own drop together with that of every level above it, down to the package. The slice keeps 2.5% and 0.8% as its own limits (Silverton-VC slice specification, Power grid), so at least 0.5% on each rail and 0.2% at the sensor are left to the levels above. The last column gives what is left on the figures of runs 15, the chip limit less the measured drop. All four figures of runs 15 equal those of runs 13, and the rail figures also equal those of runs 11. The sensor pins read 0.10% and 0.04% less than in runs 11, and runs 13 was the first run with the sensor's three-column via stacks (Thermal sensor).
 
-The rail figures are the ir check of sign-off on the final database, and both rails are worst at the tag SRAM of bank 0 (``u_bank_0.u_tag.u_ram``, at (40.24, 140.78) um). The sensor figures come from the project's target check, which reads the voltages of the same check at the sensor's supply pins. All four are estimates, because the SRAMs and the sensor draw only what their Liberty views and the specification's figures give, and the activity comes from a simulation without cell delays, which leaves out glitch power. How the drop divides between M9, M8, the stacks and the rails was not measured.
+The rail figures are the ir check of sign-off on the final database, and in runs 15 both rails are worst at the tag SRAM of bank 0 (``u_bank_0.u_tag.u_ram``, at (40.24, 140.78) um). The sensor figures come from the project's target check, which reads the voltages of the same check at the sensor's supply pins. All four are estimates, because the SRAMs and the sensor draw only what their Liberty views and the specification's figures give, and the activity comes from a simulation without cell delays, which leaves out glitch power. How the drop divides between M9, M8, the stacks and the rails was not measured.
 
 Thermal sensor
 --------------
 
-The sensor ``u_sensor`` (``thermal_sensor``, 12 x 9 um) sits in the crossbar band over the mean position of the four response pin groups, where the power density peaks. It is placed in R0 with its origin at (186.24, 35.52) um and its centre at (192.24, 40.02) um. Its body is 35.52 um from the south edge and at least 89 um from the others. A placement blockage keeps every cell out of a 4 um halo, from (182.24, 31.52) to (202.24, 48.52) um. Routing obstructions on M1 to M5 cover the sensor and its halo, so signals cross it only on M6 and M7. The project's target check of runs 13 found no cell in the halo and no signal wire below M6 over the sensor or its halo.
+The sensor ``u_sensor`` (``thermal_sensor``, 12 x 9 um) sits in the crossbar band over the mean position of the four response pin groups, where the power density peaks. It is placed in R0 with its origin at (186.24, 35.52) um and its centre at (192.24, 40.02) um. Its body is 35.52 um from the south edge and at least 89 um from the others. A placement blockage keeps every cell out of a 4 um halo, from (182.24, 31.52) to (202.24, 48.52) um. Routing obstructions on M1 to M5 cover the sensor and its halo, so signals cross it only on M6 and M7. The project's target check of runs 15 found no cell in the halo and no signal wire below M6 over the sensor or its halo.
 
 The sensor draws 0.3 mA from VDD. Each of its supply pins is two M6 bars, strapped straight to the grid by via stacks to M9 at a cut pitch of 0.114 um, with an M8 pair of its own over the bars, clear of the array straps. Each stack has three columns of cuts, so its M7 landing is 260 nm wide, within the 640 nm that M7.W.2 allows. The 1.5 um landings of runs 11 and runs 12 broke that rule twice under the ``VDD`` bars. The drop at its pins is given under Power.
 
@@ -235,16 +233,18 @@ sensor pin       connection                                           clock     
 ``alert``        synchronizers on ``clk`` and ``ring_clk``            none         asynchronous, 941 ps to the first stages
 ================ ==================================================== ============ ===========================================
 
-The ``ring_clk`` uncertainty of 120 ps applies to these checks. ``en`` and ``trim`` come from flops on the same clock, so those seven nets need 220 ps of hold margin at the sensor pins (100 ps hold plus 120 ps uncertainty). Hold repair put one hold cell on each of the seven nets. In runs 13 the sensor interface meets its timing at every corner, with the worst slacks below.
+The ``ring_clk`` uncertainty of 120 ps applies to these checks. ``en`` and ``trim`` come from flops on the same clock, so those seven nets need 220 ps of hold margin at the sensor pins (100 ps hold plus 120 ps uncertainty). Hold repair put one hold cell (HB4xp67) on each of the seven nets. In runs 15 the sensor interface meets its timing at SS, TT and FF, and the table gives the worst slacks that ``scripts/integration_figures.tcl`` read on the final database, setup at SS and hold at FF.
 
 =================================== ==========
 check                               slack (ps)
 =================================== ==========
-``en`` and ``trim`` setup at SS     +2,940
-``en`` and ``trim`` hold at FF      +26.6
-``code`` capture setup at SS        +2,136
-``alert`` to its first stages at SS +889.4
+``en`` and ``trim`` setup at SS     +2,961.1
+``en`` and ``trim`` hold at FF      +29.2
+``code`` capture setup at SS        +2,135.7
+``alert`` to its first stages at SS +854.8
 =================================== ==========
+
+The worst hold is at ``trim[0]`` at every corner, by 301.5 ps at SS, 126.8 ps at TT and 29.2 ps at FF.
 
 The alert is asynchronous. It passes through a two-flop synchronizer and an output register on ``clk``, neither of them reset, and leaves the slice on the east edge as ``thermal_alert`` for the power manager. ``thermal_alert`` is therefore synchronous to ``clk``, follows the alert within four core cycles and carries the 375 ps budget of the power manager. A second two-flop synchronizer on ``ring_clk`` feeds SENSOR_STATUS bit 16.
 
@@ -253,7 +253,7 @@ Scan
 
 In scan shift the tester holds ``test_mode`` and ``scan_en`` at 1 and drives both clocks at 100 MHz in phase. The reset synchronizers are then held inactive and every clock gate is enabled through its test pin. In functional operation both pins must be held at 0.
 
-Scan flops (SDFHx1) are swapped in and stitched by location after global placement (``flow/vc_slice/scan.tcl``) into 16 chains, each from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. The flops are cut into horizontal bands of equal count, one chain a band, and a chain runs west to east up and down narrow columns. The ring-domain flops sit inside one chain between two lockup latches (DLLx1), each clocked by the domain it leaves, so that no scan port meets a ring flop. The reset synchronizers' flops are in no chain, and no chain ends on a synchronizer's first stage. SDFHx1 has only an inverted output, so every flop inverts the shifted data and a chain of odd length delivers its input inverted at ``scan_out``.
+Scan flops (SDFHx1) are swapped in and stitched by location after global placement (``flow/vc_slice/scan.tcl``) into 16 chains, each from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. The flops are cut into horizontal bands of equal count, one chain a band, and a chain runs west to east up and down narrow columns. The ring-domain flops sit inside one chain between two lockup latches (DLLx1 as inserted), each clocked by the domain it leaves, so that no scan port meets a ring flop. The reset synchronizers' flops are in no chain, and no chain ends on a synchronizer's first stage. SDFHx1 has only an inverted output, so every flop inverts the shifted data and a chain of odd length delivers its input inverted at ``scan_out``.
 
 ================================ ============ ===============
 chains                           flops each   at ``scan_out``
@@ -262,14 +262,14 @@ chains                           flops each   at ``scan_out``
 1, 3, 5, 7, 8, 10, 12, 14, 15    1,387        inverted
 ================================ ============ ===============
 
-These are the chains of runs 13, 22,185 scan flops in all, the same lengths as in runs 11. Chain 3 holds the 334 ring-domain flops, between ``scan_lockup_3_0`` and ``scan_lockup_3_1``. The chains are balanced within 0.07%, against the specification's 5%. The project's scan shift simulation passed through all 16 chains of the final netlist of runs 13, with every flop checked over 64 cycles. In the shift timing of runs 13 the two lockup latches meet hold at FF by 33.0 and 32.5 ps. The equivalence checks of sign-off compare the netlists with ``scan_en`` at 0 only and leave ``scan_out`` out, so the chains rest on the scan shift simulation alone. The lengths and the order can change with every placement, so test patterns must be generated from the chain report of the delivered database (``scan_chains.txt`` in the build folder of the global placement stage).
+These are the chains of runs 15 as the chain report of the global placement stage gives them, 22,185 scan flops in all, the same lengths as in runs 11 and runs 13. Chain 3 holds the 334 ring-domain flops, between ``scan_lockup_3_0`` and ``scan_lockup_3_1``. The chains are balanced within 0.07%, against the specification's 5%. The project's scan shift simulation passed through all 16 chains of the final netlist of runs 15, with every flop checked over 64 cycles. In the sign-off timing of runs 15 in shift, the inputs of the lockup latches meet hold at FF by 49.7 ps at ``scan_lockup_3_0`` (DLLx1) and 32.6 ps at ``scan_lockup_3_1``, which is a DLLx2 in the final database, and the ring flop after ``scan_lockup_3_0`` by 4.95 ns. ``scripts/integration_figures.tcl`` reads the same two latch figures in functional mode at FF. The equivalence checks of sign-off compare the netlists with ``scan_en`` at 0 only and leave ``scan_out`` out, so the chains rest on the scan shift simulation alone. The lengths and the order can change with every placement, so test patterns must be generated from the chain report of the delivered database (``scan_chains.txt`` in the build folder of the global placement stage).
 
 In shift every port except the clocks and resets has the tester's budget of 3000 ps (Port budgets). How the chain is timed where it crosses between the domains is given under Crossings and asynchronous inputs. The timing models are of functional mode only (Timing models).
 
 Views
 -----
 
-``make views`` builds the hand-off views of ``vc_slice`` into ``build/views`` from the final database and the files that the final stage writes beside it (DEF, SPEF and GDS). If the final database and GDS exist, they are taken as they are and not rebuilt, so after ``make signoff`` the target only reads them. The views are rebuilt when the content of an input changes, and every view is then read back by the tool that will use it (below). Nothing in ``build/views`` is committed. ``make views`` was run on the final database of runs 13, and every read-back step passed.
+``make views`` builds the hand-off views of ``vc_slice`` into ``build/views`` from the final database and the files that the final stage writes beside it (DEF, SPEF and GDS). If the final database and GDS exist, they are taken as they are and not rebuilt, so after ``make signoff`` the target only reads them. The views are rebuilt when the content of an input changes, and every view is then read back by the tool that will use it (below). Nothing in ``build/views`` is committed. ``make views`` was run on the final database of runs 15, and every read-back step passed.
 
 ============================================= =====================================================================
 file                                          contents
@@ -285,7 +285,7 @@ file                                          contents
 ``pin_order.rst``                             Silverton-VC pin order
 ============================================= =====================================================================
 
-In runs 13 the GDS and the final database that ``make views`` read have the same hashes as the inputs that sign-off recorded. The SDCs are copied as they stand when the views are built, so the views of runs 13 hold the SDCs that sign-off timed.
+In runs 15 the GDS in the views has the hash of the final stage's GDS, and the GDS and final database that ``make views`` read have the same hashes as the inputs that sign-off recorded. The SDCs are copied as they stand when the views are built, so the views of runs 15 hold the SDCs that sign-off timed.
 
 Slice abstract
 ~~~~~~~~~~~~~~
@@ -313,7 +313,7 @@ Netlists, parasitics and constraints
 
 Both netlists are written from the final database by ``write_verilog``, without the fill, decap and tap cells (the kit's CORE SPACER and CORE WELLTAP cells). These cells are in the GDS, so a layout-versus-schematic comparison against ``vc_slice_pg.v`` must account for them. The netlist without supply pins is the one the final stage writes.
 
-The final stage extracts the parasitics once, with the platform's extraction rules, which describe a single corner. The three SPEF files are therefore copies of one extraction and have the same content, and sign-off read 253.1 pF of wire capacitance at every corner of runs 13. A driver whose net has no load has no parasitics. The final database of runs 13 has seven, as in runs 11, two AND gates that drive ``u_mhu.mreq_stay[40]`` and ``[41]`` and five inverters named after registers (four reset synchronizer stages and ``g_port[1].u_port.replay_held``).
+The final stage extracts the parasitics once, with the platform's extraction rules, which describe a single corner. The three SPEF files are therefore copies of one extraction and have the same content, and sign-off read 256.2 pF of wire capacitance at every corner of runs 15. A driver whose net has no load has no parasitics. The final database of runs 15 has seven, as in runs 11 and runs 13, two AND gates that drive ``u_mhu.mreq_stay[40]`` and ``[41]`` and five inverters named after registers (four reset synchronizer stages and ``g_port[1].u_port.replay_held``).
 
 The SDC files are the block's own and are not rewritten for the top level. They source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, and they name the SRAM cells, ``u_sensor/alert`` and, in shift, two groups of ring node flops inside the slice, which a top level that reads the model cannot see.
 
@@ -329,7 +329,7 @@ Read-back
    * - view
      - tool
      - check
-     - runs 13
+     - runs 15
    * - LEF
      - OpenROAD
      - read with the technology LEF under a wrapper that instantiates ``vc_slice``, generated from the final DEF's pins. Every pin of the DEF is in the LEF and the reverse, with the same direction, edge, layers and shapes, and every wrapper port connects.
@@ -347,7 +347,7 @@ Read-back
      - top cell ``vc_slice`` alone, and every pin label on its own pin's layer and shape in the LEF, with no label for any other name.
      - pass, 1,167 of 1,167 labels
 
-``vc_slice_pg.v`` is not read back, because the kit's SRAM Liberty files have no supply pins and OpenSTA warns on every SRAM's ``VDD`` and ``VSS``. ``make check-views-bad-input`` renames ``rsp1_valid`` in a copy of the abstract (``tests/cases/renamed_lef_pin.py``) and must see ``FAIL lef_pins: rsp1_valid of the DEF is not in the LEF`` from the LEF step and ``FAIL gds_labels: pin rsp1_vld of the LEF has no label`` from the GDS step. It was seen to fail so on the views of runs 07 and of runs 13 (``make check-views-bad-input`` in the clean clone of runs 13, exit code 0 with both lines), and was not run on the views of runs 11 and 12.
+``vc_slice_pg.v`` is not read back, because the kit's SRAM Liberty files have no supply pins and OpenSTA warns on every SRAM's ``VDD`` and ``VSS``. ``make check-views-bad-input`` renames ``rsp1_valid`` in a copy of the abstract (``tests/cases/renamed_lef_pin.py``) and must see ``FAIL lef_pins: rsp1_valid of the DEF is not in the LEF`` from the LEF step and ``FAIL gds_labels: pin rsp1_vld of the LEF has no label`` from the GDS step. It was seen to fail so on the views of runs 07, runs 13 and runs 15 (``make check-views-bad-input`` in the clean clones of runs 13 and runs 15, exit code 0 with both lines), and was not run on the views of runs 11 and 12.
 
 Sensor views
 ------------
@@ -405,33 +405,33 @@ The SRAMs are simulated with ``models/fakeram_256x64.v`` and ``models/fakeram_32
 Open misses
 -----------
 
-The whole sign-off run of runs 13 ended ``SIGNOFF OPEN``. Each miss below stands in the block's list of open misses with its figure, and the views of runs 13 carry them all.
+The whole sign-off run of runs 15 ended ``SIGNOFF OPEN``. Each miss below stands in the block's list of open misses with its figure, and the views of runs 15, built from the database that sign-off judged, carry them all.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
 
    * - miss
-     - figure (runs 13)
+     - figure (runs 15)
      - cause
    * - ``vc_slice:slack:*``, setup
-     - -199.4 ps at SS on 4,278 of 47,717 endpoints (TNS -230.0 ns), none at TT or FF. 1,603 of the endpoints are fed from inputs (Port budgets).
-     - The worst path runs through 27 cells from ``u_mhu.sequencer_active[1]`` to the enable of ``g_port[3].u_port.u_skid_head_gate.u_icg_clone_1``. Its launch flop sees the clock at 367.6 ps and the gate's clock pin at 240.0 ps, so 128 ps of the miss come from the clock. The ECO stage's repair reached -158.3 ps on its estimate, and its reroute of every net took setup back to -207.3 ps at the final stage.
+     - -204.9 ps at SS on 3,229 of 47,717 endpoints (TNS -149.2 ns) in functional mode, none at TT or FF and none in shift. Of the failing endpoints, 1,524 are fed from inputs (Port budgets).
+     - The worst path runs through 29 cells from the miss unit's fill buffer (``u_mhu.g_buffer[0].set[3]``) to a port's credit count (``g_port[1].u_port.used[1]``). Its launch flop sees the clock at 358.2 ps and its capture flop at 302.5 ps, but the data path alone takes 1,051 ps, more than the period, so the logic must be cut in the RTL. The next paths end at the ports' skid-head clock-gate enables. The ECO stage's repair reached -151.3 ps on its estimate, and its reroute of every net took setup back to -204.9 ps.
    * - ``vc_slice:slack:*``, hold
-     - -11.8 ps at FF on one scan path, ``u_bank_0.result[58]`` to ``u_bank_3.g_queue[1].entry[3]``, in both modes.
-     - The ECO stage's hold cells are sized on the wires before its reroute of every net (runs 12: -37.7 ps on 96 endpoints with the same repair).
+     - -5.3 ps at FF on 11 of 47,461 endpoints (TNS -15.7 ps), in both modes, the worst on the scan path from ``u_bank_1.result[60]`` to ``u_bank_4.g_queue[0].entry[113]``. Hold is met at TT and SS.
+     - The ECO stage's hold cells are sized on the wires before its reroute of every net (runs 12: -37.7 ps on 96 endpoints with the same repair). The ECO stage of runs 15 inserted 1,014 hold cells.
    * - ``vc_slice:electrical:*``
-     - 639 pins over the 320 ps slew limit and 2 over capacitance at SS (125 and 3 at TT, 123 and 7 at FF), the worst slew 518.8 ps at ``_121630_/A1`` and the worst load 25.9 fF against 23.04 fF at ``_117465_/Y``. Every port has its buffer.
-     - Electrical repair runs in the ECO stage before the reroute of every net, and the final extraction is not repaired again. Many of the worst pins are the test enables of clock gate clones in bank 1 and the miss unit. The pins were not traced further.
+     - 95 pins over the 320 ps slew limit at SS, 60 at TT and 58 at FF, in both modes, the worst 443.9 ps at ``u_bank_5.g_queue[4].u_entry_gate.u_icg/SE`` at SS. No pin is over capacitance, the worst load being 20.7 fF against 23.04 fF at ``_155247_/Y`` at FF. Every port has its buffer.
+     - Electrical repair runs in the ECO stage before the reroute of every net, and the final extraction is not repaired again. In runs 15 the ECO stage found 810 slew and 168 capacitance violations and inserted 1,203 buffers, and the final stage's report over SS and FF still lists 103 slew pins. The worst of them are the test enables of the entry clock gates of bank 5 (443.9 ps at ``u_bank_5.g_queue[4].u_entry_gate.u_icg/SE`` at SS), on the test-mode net that case analysis holds at 0 in functional mode.
    * - ``vc_slice:clocks:slew/*``
-     - 60.5 ps at TT on 2 register clock pins of the miss unit's target entries (``u_mhu.g_entry[10].g_target[3].target[1]``) against 60 ps, in both modes.
-     - The ECO stage's reroute moves the clock wires. The clock stage's database reads 59.1 ps.
+     - 62.2 ps at TT on 2 of 22,196 register clock pins, of the miss unit's target entries (``u_mhu.g_entry[2].g_target[2].target[0]``), against 60 ps, in both modes.
+     - The ECO stage's reroute moves the clock wires. On the clock stage's database of runs 15 the project's clock report reads 58.0 ps.
    * - ``clock_report/skew``
-     - 73.6 ps at SS over 21,881 clock pins, against the 60 ps budget.
+     - 73.7 ps at SS over 21,881 clock pins, against the 60 ps budget.
      - The latest sinks hang on the largest clock gates and the earliest on the smallest. Three attempts in runs 11 and runs 12 did not close it.
 
-The two M7.W.2 markers of runs 11 and runs 12 at the sensor's via stacks are gone, and the drc check of runs 13 passed. The shift-mode hold miss of runs 11 has been gone since runs 12. A second ECO round on the rerouted wires was tried outside the flow and not kept, because its own reroute of every net lost its setup gain again.
+The two M7.W.2 markers of runs 11 and runs 12 at the sensor's via stacks are gone, and the drc check of runs 15 passed, with no M7.W.2 marker among those of its windows. The shift-mode hold miss of runs 11 has been gone since runs 12. A second ECO round on the rerouted wires was tried outside the flow and not kept, because its own reroute of every net lost its setup gain again.
 
-Some checks were not made in full. The DRC deck of sign-off ran on 105 of the die's 522 windows, and the 65,888 markers of the 19 rules that stock blocks also break were not judged. ASAP7 has no LVS deck, so the lvs check traced the GDS's metal and vias to the cells' pins and extracted no device, with the SRAMs and the sensor taken as their LEF pins. The crossings check searched the functional mode only. One set of RC rules serves every corner. Timing through the SRAMs and the power and drop figures are estimates (Power).
+Some checks were not made in full. In runs 15 the DRC deck of sign-off ran on 105 of the die's 522 windows, and the 64,648 markers of the 19 rules that stock blocks also break were not judged. ASAP7 has no LVS deck, so the lvs check traced the GDS's metal and vias to the cells' pins and extracted no device, with the SRAMs and the sensor taken as their LEF pins. In the release run of runs 15 that check passed all 7 of its items on the final GDS. The crossings check searched the functional mode only. One set of RC rules serves every corner. Timing through the SRAMs and the power and drop figures are estimates (Power).
 
-For the top level this means that the GDS of runs 13 has no short or open in the traced metal and no DRC marker in the windows checked, that the sensor's interface timing and drop limit are met, and that setup at SS, one hold path at FF, 639 slew and 2 capacitance pins at SS and the slew at two register clock pins at TT are not yet clean.
+For the top level this means that the GDS of runs 15 has no short or open in the traced metal and no DRC marker in the windows checked, that the sensor's interface timing is met at every corner and its drop limit too, and that setup at SS, hold at FF, 95 slew pins at SS and the slew at two register clock pins at TT are not yet clean.

@@ -46,7 +46,7 @@ pass             size, structure, design, equiv, placement, coverage, grid, benc
                  VDD, 1.85% on VSS), routing (1,384,069 um of wire on M2 to M7,
                  1,647,116 vias), goals
 slack            setup -204.9 ps at SS on 3,229 of 47,717 endpoints (149.2 ns in all),
-                 worst from ``u_mhu.g_buffer[0].set[3]`` through 33 cells to
+                 worst from ``u_mhu.g_buffer[0].set[3]`` through 29 cells to
                  ``g_port[1].u_port.used[1]``, none at TT or FF; hold -5.3 ps at FF on 11
                  of 47,461 endpoints (15.7 ps in all), worst ``u_bank_1.result[60]`` to
                  ``u_bank_4.g_queue[0].entry[113]/SI``, in both modes
@@ -64,7 +64,7 @@ The worst slew pins are the 32 test enables of bank 5's entry clock gates on ``n
 Release run
 -----------
 
-``signoff run signoff/vc_slice.toml --release`` began at 04:50 beside the whole run, into its own output folder, and had not ended when this part of the record was written.
+``signoff run signoff/vc_slice.toml --release`` ran from 04:50 to 06:35 beside the whole run, on the same databases, into a folder of its own, and ended ``SIGNOFF FAIL vc_slice (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults``. Under the release bars an open item fails, so the three checks that stand open on their pending rows in the whole run fail there with the same figures. Its record check compared the run with the figures then committed in ``runs/signoff.csv``, those of runs 13, and passed 24 of 24 items. Release 1.0 is therefore tagged as not signed off (README, Release).
 
 Views
 -----

@@ -6,11 +6,9 @@ Silverton-VC is one slice of the shared vector cache of an eight-core vector pro
 
 The picture is the routed design of runs/15, built by `make signoff` from a clean checkout (make picture), drawn from the GDS with the signal layers only: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 black. The SRAM columns across the north carry M6 and M7 over them, the four logic channels between the columns hold the bank logic, and the sensor is the clear block in the crossbar band. `doc/placement.png` shows the placement of runs/09 by unit: SRAMs blue, banks green, miss unit orange, ports and crossbars yellow, ring node and counters magenta, the rest grey.
 
-The design is **not signed off**. The last whole `signoff run` is that of runs/13, the first `make signoff` from a clean checkout with an empty build folder (681ae3e). It ended SIGNOFF OPEN: every check passed or had nothing to judge except slack, electrical and clocks, which fail only on their `signoff/pending` rows. Setup misses by 199.4 ps at SS on 4,278 endpoints, worst at the ports' and the miss unit's clock-gate enables, and meets at TT and FF. Hold misses by 11.8 ps at FF on one scan path, because the ECO stage's full reroute moves the wires that its hold cells were sized on. Electrical: 639 slew and 2 capacitance pins over at SS, while `port_buffers` passes. Clocks: 2 register clock pins reach 60.5 ps of slew at TT against 60. DRC is clean since the sensor's via stacks were narrowed, and lock, equiv, lvs, grid, ir, power, crossings, bench, coverage, mutants and gatesim pass.
+The design is **not signed off**. The last whole `signoff run` is that of runs/15, `make signoff` from a clean checkout of ddd025d with an empty build folder on a replaced machine. It ended SIGNOFF OPEN: every check passed or had nothing to judge except slack, electrical and clocks, which fail only on their `signoff/pending` rows. Setup misses by 204.9 ps at SS on 3,229 endpoints (TNS -149.2 ns), on paths from the miss unit's state to the ports' credit counts and skid-head clock-gate enables, and meets at TT and FF. Hold misses by 5.3 ps at FF on 11 endpoints, worst a scan path, because the ECO stage's full reroute moves the wires that its hold cells were sized on. Electrical: 95 slew pins over at SS and none over capacitance, the worst on one test-mode net of bank 5, while `port_buffers` passes. Clocks: 2 register clock pins reach 62.2 ps of slew at TT against 60. DRC is clean, and equiv, lvs, grid, ir, power, crossings, routing, bench, coverage, mutants and gatesim pass. The lock check was not applicable, because the clean checkout lay outside the project's working area.
 
-Setup repair after the tree takes setup at SS to -102.1 ps at the clock stage, -207.9 ps on the routed database's extraction and -158.3 ps on the ECO repair's estimate, which the ECO stage's reroute of every net gives back. Three trials of a second ECO round on the rerouted wires did not keep their gain (runs/13).
-
-The flow on main has changed since runs/13 in two ways: from the clock stage on, signal wires are estimated at 0.203 fF/um and 36.8 ohm/um, as runs/13's routed extraction gave against its placement estimate (`scripts/wire_correlation.tcl`), and the ECO stage repairs slew and capacitance to 20% inside their limits. runs/14 is its `make signoff` from a clean checkout of 1de7ff6: its final stage reads setup -199.4 ps at SS (TNS -160.1 ns, against -207.3 ps and -267.3 ns in runs/13), hold -9.2 ps at FF and 124 slew pins over in the flow's report (652). Its sign-off run gave setup -199.4 ps at SS on 3,478 endpoints (TNS -155.3 ns, against 4,278 and -230 ns), `fill_ready` 3.3 ps short of its output budget, hold -9.2 ps at FF, and 106 slew pins over at SS with no capacitance pin (639 and 2 in runs/13). The rows of the table below that name runs/14 are from that run; the others are those of runs/13, the last whole sign-off run with every check reported, built by the flow of 681ae3e.
+From the clock stage on, signal wires are estimated at 0.203 fF/um and 36.8 ohm/um, as runs/13's routed extraction gave against the placement estimate (runs/14), and the ECO stage repairs slew and capacitance to 20% inside their limits. Setup at SS reads -168.7 ps at the clock stage, -221.9 ps on the routed extraction and -151.3 ps on the ECO repair's estimate, which the ECO stage's reroute of every net gives back (-204.9 ps at the final stage). runs/15 built the same stages as runs/14 from the same inputs: the figures are equal through the clock stage and differ by some picoseconds from global route on.
 
 The RTL is frozen as of commit 3411c22. A later change needs a reason from a report, a review finding or a failing test. The changes made since, with their reasons, are listed in the specification (RTL freeze).
 
@@ -18,28 +16,37 @@ The RTL is frozen as of commit 3411c22. A later change needs a reason from a rep
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | sign-off: WNS -199.4 ps, 3,478 of 47,717 endpoints, TNS -155.3 ns, none at TT or FF; clock stage -168.7 ps (correlated wire model); routed and extracted -217.1 ps | runs/14 (1de7ff6) |
-| hold at FF, 8 ps uncertainty | no negative slack | sign-off: -9.2 ps at FF on 5 scan paths and -0.6 ps at TT on one, in both modes; 2,939 hold cells at the tree and 1,050 in the ECO stage | runs/14 |
-| clock tree | 60 ps clock slew at TT, port registers within 47 ps | sign-off: slew 60.5 ps at TT on 2 pins, port registers within 47 ps; own report: skew 73.6 ps at SS against its 60 ps budget, slew 59.1 ps at TT, port registers within 31.4 ps at SS | runs/13 |
-| ring clock, asynchronous, 120 ps uncertainty | 4 ns | own report: skew 16.7 ps at SS, port registers within 4.1 ps | runs/13 |
-| port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; every output meets its budget at SS, while 1,603 of the 3,968 endpoints whose worst path at SS starts at an input port miss setup | runs/13 |
-| hit latency | at most 6 cycles | 5 cycles | sign-off bench, runs/13 |
-| four unit-stride hit streams | at least 3.2 elements a cycle | 3.981 | sign-off bench, runs/13 |
-| miss bandwidth in proportion to the entries | 16 / 172 = 0.093 lines a cycle | 0.0915 | sign-off bench, runs/13 |
-| outline | 1.6:1, long side south, at most 51,600 um2 | 287.28 x 179.55 um (51,581 um2) | runs/13 (goals pass) |
-| starting utilization | 53% | 53.8% at synthesis | runs/13 |
-| SLVT share | at most 35% of cells | 17.1% of 118,249 cells | runs/13 |
-| scan | 16 chains within 5% | 1,386 and 1,387 flops | runs/13 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | sign-off: WNS -204.9 ps, 3,229 of 47,717 endpoints, TNS -149.2 ns, none at TT or FF; clock stage -168.7 ps (correlated wire model); routed and extracted -221.9 ps; ECO repair estimate -151.3 ps | runs/15 (ddd025d) |
+| hold at FF, 8 ps uncertainty | no negative slack | sign-off: -5.3 ps at FF on 11 endpoints, worst a scan path, in both modes; 2,939 hold cells at the tree and 1,014 in the ECO stage | runs/15 |
+| clock tree | 60 ps clock slew at TT, port registers within 47 ps | sign-off: slew 62.2 ps at TT on 2 of 22,196 pins, port registers within 30.8 ps, skew 76.2 ps; own report on the clock stage's database: skew 73.7 ps at SS against its 60 ps budget, latency 378.3 ps at SS, slew 58.0 ps at TT, port registers within 31.5 ps at SS | runs/15 |
+| ring clock, asynchronous, 120 ps uncertainty | 4 ns | own report: skew 16.6 ps at SS, port registers within 4.1 ps | runs/15 |
+| port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; every output meets its budget at SS, the closest `fill_ready` by 4.1 ps; 1,524 endpoints whose worst path at SS starts at an input miss setup (`scripts/integration_figures.tcl`) | runs/15 |
+| hit latency | at most 6 cycles | 5 cycles | sign-off bench, runs/15 |
+| four unit-stride hit streams | at least 3.2 elements a cycle | 3.981 | sign-off bench, runs/15 |
+| miss bandwidth in proportion to the entries | 16 / 172 = 0.093 lines a cycle | 0.0915 | sign-off bench, runs/15 |
+| outline | 1.6:1, long side south, at most 51,600 um2 | 287.28 x 179.55 um (51,581 um2) | runs/15 (goals pass) |
+| starting utilization | 53% | 53.8% at synthesis | runs/15 |
+| SLVT share | at most 35% of cells | 17.3% of 119,720 cells | runs/15 |
+| scan | 16 chains within 5% | 1,386 and 1,387 flops | runs/15 |
 | size | about 50,000 placed cells | 107,574 synthesized at 16 entries, the smallest legal size | runs/01, runs/11 |
-| signals M1 to M7, grid M8 and M9 | | signals on M2 to M7, 1,372,901 um, no router violation in the route and ECO stages | runs/13 |
-| static IR drop | 3% per rail, 1% at the sensor pins | 1.98% on the worst rail; sensor pins 0.38% and 0.33% | runs/13 |
-| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, with slack, electrical and the clocks' slew at TT open on their pending rows; DRC and LVS pass | runs/13 |
+| signals M1 to M7, grid M8 and M9 | | signals on M2 to M7, 1,384,069 um and 1,647,116 vias, no router violation in the route and ECO stages | runs/15 |
+| static IR drop | 3% per rail, 1% at the sensor pins | 1.98% on VDD and 1.85% on VSS; sensor pins 0.38% and 0.33% | runs/15 |
+| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, with slack, electrical and the clocks' slew at TT open on their pending rows; DRC and LVS pass | runs/15 |
 
-Function checks of the sign-off run of runs/13: bench 16 of 16 items, coverage full, mutants pass, gatesim 24 of 24, and the final netlist is proved equal to the synthesized one and to the RTL. The project's own checks on the same database: scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, targets 25 of 25 (SLVT 17.1%, sensor pins 0.38% and 0.33% of drop), and the clock report, which fails only its skew budget (73.6 ps against 60); every bad-input case is caught.
+Function checks of the sign-off run of runs/15: bench 16 of 16 items, coverage 100% of lines and branches, mutants pass (86.7% and 90.0% caught), gatesim 24 of 24, and the final netlist is proved equal to the synthesized one and to the RTL. The project's own checks on the same database: scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, targets 25 of 25 (SLVT 17.3%, sensor pins 0.38% and 0.33% of drop), and the clock report, which fails only its skew budget (73.7 ps against 60); every bad-input case is caught.
 
 ## Release
 
-Release 1.0 is not signed off and has not been tagged. `signoff run --release` on the databases of runs/13 ended SIGNOFF FAIL with 25 checks passing, because slack (setup -199.4 ps at SS, hold -11.8 ps at FF), electrical (639 slew and 2 capacitance pins at SS) and the clocks' slew at TT (60.5 ps on 2 pins) fail under the release bars. `make views` built every view of runs/13 and each read-back passed, its bad-input case failed on the renamed pin as it should, and the integration notes give the figures of runs/13.
+Release 1.0 is tagged `v1.0` and is **not signed off**. It holds the RTL, constraints, flow, checks and documents of the tagged commit, whose flow is that of ddd025d, and `make signoff` and `make views` from a clean checkout build its layout and hand-off views (runs/15). `signoff run --release` on the databases of runs/15 ended SIGNOFF FAIL with 25 checks passing, because three checks fail under the release bars:
+
+| miss | figure (runs/15) | cause |
+| --- | --- | --- |
+| slack, setup | -204.9 ps at SS on 3,229 of 47,717 endpoints, TNS -149.2 ns; met at TT and FF | the logic from the miss unit's state to the ports' credit counts and skid-head clock-gate enables is deeper than one period; it needs an RTL change, and the ECO stage's reroute gives back its repair |
+| slack, hold | -5.3 ps at FF on 11 endpoints, worst a scan path, in both modes | the ECO stage's hold cells are sized on the wires before its reroute of every net |
+| electrical | 95 slew pins over 320 ps at SS (60 at TT, 58 at FF), none over capacitance | the test enables of bank 5's entry clock gates hang on one repair buffer after the reroute, and long nets of single-strength drivers |
+| clocks, slew | 62.2 ps at TT on 2 register clock pins against 60 ps | the ECO stage's reroute moves the clock wires of the miss unit's target entries |
+
+The project's clock report also misses its own skew budget (73.7 ps at SS against 60 ps, on the clock stage's database). `make views` built every view of runs/15 and each read-back passed, its bad-input case failed on the renamed pin as it should, and the integration notes give the figures of runs/15.
 
 ## Using it
 
