@@ -61,6 +61,11 @@ Against runs 14, worst setup is 5.5 ps worse and the failing endpoints 7% fewer,
 
 The worst slew pins are the 32 test enables of bank 5's entry clock gates on ``net10098``, which one BUFx6f repair buffer drives over about 70 x 50 um with 47 fF of wire after the ECO stage's reroute. Case analysis holds that net at 0 in functional mode, so no timing path crosses it, and only the slew limit binds.
 
+Own checks
+----------
+
+After the sign-off run, ``make signoff`` ran the project's own checks on the same database. The target check passed all 25 items (SLVT 17.3% of 119,720 standard cells, sensor pins 2.65 and 2.32 mV of drop, no cell in the sensor's halo and no signal wire below M6 over it, pin sides and order, chains of 1,386 and 1,387 flops). The scan shift simulation passed through all 16 chains of the final netlist, and the four-state reset simulation found 12 of 12 valid, ready and alert outputs known in all 256 cycles from 8 cycles after both resets. The clock report on the clock stage's database passed latency (378.3 ps at SS), port skew (31.5 ps at SS) and slew (58.0 ps at TT) and failed its skew budget with 73.7 ps at SS against 60 ps, the miss listed as ``clock_report/skew``. Every bad-input case of these checks was caught (the target check's seven, the open pending row, a bypassed and a swapped scan flop, an undriven ``fill_ready`` in the reset simulation, a delayed clock sink and a swapped south pin), so ``make signoff`` ended ``make signoff failed in: check-clock``, as in runs 13.
+
 Release run
 -----------
 
@@ -71,4 +76,4 @@ Views
 
 ``make views`` ran on the final database and GDS of runs 15, beside the sign-off runs, and built every view. Every read-back passed: the abstract against the final DEF (1,167 pins compared), each timing model at SS, TT and FF under the wrapper (14 unconstrained endpoints, the tied-low response bits and the two reset pins), the netlist with each SPEF (7 drivers without a load, none unannotated) and the GDS (1,167 of 1,167 pin labels). The GDS in the views has the hash of the final stage's GDS. ``make check-views-bad-input`` printed ``FAIL lef_pins: rsp1_valid of the DEF is not in the LEF`` and ``FAIL gds_labels: pin rsp1_vld of the LEF has no label`` and exited with 0, as it must. ``make pin-order`` wrote a pin table equal to the committed one, and ``make picture`` drew the routed GDS of runs 15 (README).
 
-``scripts/integration_figures.tcl`` (a3d3694 and its extension) read the final database with the final SPEF and the functional SDC, one corner a session, for the clock and port tables of the integration notes. At SS it gives 21,857 ``clk`` register clock pins from 302.7 to 383.9 ps (mean 344.0 ps, 320.3 ps over every sink of the tree as the budgets count it) and ``fill_ready`` 4.1 ps inside its output budget.
+``scripts/integration_figures.tcl`` (a3d3694 and 91e2c76) read the final database with the final SPEF and the functional SDC, one corner a session, for the clock and port tables of the integration notes. At SS it gives 21,857 ``clk`` register clock pins from 302.7 to 383.9 ps (mean 344.0 ps, 320.3 ps over every sink of the tree as the budgets count it) and ``fill_ready`` 4.1 ps inside its output budget.
