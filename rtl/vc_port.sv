@@ -106,68 +106,61 @@ module vc_port
     replay_bank <= bank_of(line_of(replay.address));
   end
 
-  // request skid buffer
+  // request skid buffer, a ring of two places
   logic [1:0] skid_count;
   logic [1:0] skid_count_next;
   logic       ready;
-  request_t   skid_head;
-  logic [2:0] skid_head_bank;
-  request_t   skid_tail;
-  logic [2:0] skid_tail_bank;
+  logic       write_pointer;
+  logic       read_pointer;
+  logic       read_pointer_next;
+  request_t   place [2];
+  logic [2:0] place_bank [2];
   logic [2:0] req_bank;
   logic       accept;
   logic       skid_pop;
-  logic       skid_head_load;
-  logic       skid_head_clk;
-  logic       skid_tail_clk;
 
   assign req_ready = gate_n && ready;
   assign accept = req_valid && req_ready;
   assign req_bank = bank_of(line_of(req_payload.address));
   assign skid_pop = head_grant && !replay_held;
-  assign skid_head_load = skid_count == 2'd2 ? skid_pop : accept && (skid_count == 2'd0 || skid_pop);
   assign skid_count_next = skid_count + 2'(accept) - 2'(skid_pop);
+  assign read_pointer_next = read_pointer ^ skid_pop;
 
   // ready is registered from the next count, so the port is driven by a flop and its gate
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       skid_count <= 2'd0;
       ready <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
       ready <= accept_next_enable && skid_count_next != 2'd2;
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= read_pointer_next;
     end
   end
 
-  // the grant stays in the head's gate enable, because the gate sits at its registers while a
-  // load or hold select would fan the grant out to every bit of the head
-  vc_clock_gate u_skid_head_gate (
-    .clk         (clk),
-    .enable      (skid_head_load),
-    .test_enable (test_enable),
-    .gated_clk   (skid_head_clk)
-  );
+  // a place is written only by an accept, so the grant never reaches its gate
+  for (genvar k = 0; k < 2; k++) begin : g_place
+    logic       place_clk;
+    request_t   request;
+    logic [2:0] bank;
 
-  vc_clock_gate u_skid_tail_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (test_enable),
-    .gated_clk   (skid_tail_clk)
-  );
+    vc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && write_pointer == 1'(k)),
+      .test_enable (test_enable),
+      .gated_clk   (place_clk)
+    );
 
-  always_ff @(posedge skid_head_clk) begin
-    if (skid_count == 2'd2) begin
-      skid_head <= skid_tail;
-      skid_head_bank <= skid_tail_bank;
-    end else begin
-      skid_head <= req_payload;
-      skid_head_bank <= req_bank;
+    always_ff @(posedge place_clk) begin
+      request <= req_payload;
+      bank <= req_bank;
     end
-  end
 
-  always_ff @(posedge skid_tail_clk) begin
-    skid_tail <= req_payload;
-    skid_tail_bank <= req_bank;
+    assign place[k] = request;
+    assign place_bank[k] = bank;
   end
 
   // head to the request crossbar
@@ -177,26 +170,38 @@ module vc_port
   assign credit_free = used < 3'd6;
   assign skid_valid = skid_count != 2'd0 && credit_free;
 
-  // two copies of replay_held for the head mux, each selecting about half of its 115 bits
+  // one-hot head select (replay slot, place 0, place 1), one copy for each half of the head
   localparam int WIDTH = $bits(request_t);
   localparam int HALF = WIDTH / 2;
 
-  (* keep *) logic head_select_low;
-  (* keep *) logic head_select_high;
+  logic [2:0] head_select_next;
+
+  (* keep *) logic [2:0] head_select_low;
+  (* keep *) logic [2:0] head_select_high;
+
+  assign head_select_next = {!replay_held_next && read_pointer_next, !replay_held_next && !read_pointer_next, replay_held_next};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head_select_low <= 1'b0;
-      head_select_high <= 1'b0;
+      head_select_low <= 3'b010;
+      head_select_high <= 3'b010;
     end else begin
-      head_select_low <= replay_held_next;
-      head_select_high <= replay_held_next;
+      head_select_low <= head_select_next;
+      head_select_high <= head_select_next;
     end
   end
 
-  assign head[HALF-1:0] = head_select_low ? replay_request[HALF-1:0] : skid_head[HALF-1:0];
-  assign head[WIDTH-1:HALF] = head_select_high ? replay_request[WIDTH-1:HALF] : skid_head[WIDTH-1:HALF];
-  assign head_bank = head_select_high ? replay_bank : skid_head_bank;
+  always_comb begin
+    head[HALF-1:0] = ({HALF{head_select_low[0]}} & replay_request[HALF-1:0])
+                     | ({HALF{head_select_low[1]}} & place[0][HALF-1:0])
+                     | ({HALF{head_select_low[2]}} & place[1][HALF-1:0]);
+    head[WIDTH-1:HALF] = ({(WIDTH-HALF){head_select_high[0]}} & replay_request[WIDTH-1:HALF])
+                         | ({(WIDTH-HALF){head_select_high[1]}} & place[0][WIDTH-1:HALF])
+                         | ({(WIDTH-HALF){head_select_high[2]}} & place[1][WIDTH-1:HALF]);
+    head_bank = ({3{head_select_high[0]}} & replay_bank)
+                | ({3{head_select_high[1]}} & place_bank[0])
+                | ({3{head_select_high[2]}} & place_bank[1]);
+  end
 
   // response credits
   logic reserve;
@@ -322,8 +327,10 @@ module vc_port
       assert (4'(queue_count) + 4'(queue_result) + 4'(queue_forward) - 4'(head_from_queue) <= 4'(QUEUE_DEPTH));
       assert (!head_grant || replay_held || skid_valid);
       assert (head_replay == {BANKS{replay_held}});
-      assert (head_select_low == replay_held);
-      assert (head_select_high == replay_held);
+      assert (skid_count != 2'd3);
+      assert (write_pointer == (read_pointer ^ skid_count[0]));
+      assert (head_select_low == {!replay_held && read_pointer, !replay_held && !read_pointer, replay_held});
+      assert (head_select_high == head_select_low);
     end
   end
 
