@@ -562,15 +562,18 @@ module vc_bank
   logic       credit_take;
   logic       credit_hit;
   logic [2:0] credit_count;
+  logic [2:0] credit_stay;
 
   assign credit_take = issue_valid && !issue_fill && !issue_replay;
   assign credit_hit = lookup_port_op && !lookup_q.replay && !queue_push;
+  assign credit_stay = credit_count + 3'(credit_hit) + 3'(message_pop);
 
+  // the grant only picks between the two counts
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_count <= 3'(QUEUE_DEPTH);
     end else begin
-      credit_count <= credit_count - 3'(credit_take) + 3'(credit_hit) + 3'(message_pop);
+      credit_count <= credit_take ? credit_stay - 3'd1 : credit_stay;
     end
   end
 

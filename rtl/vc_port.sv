@@ -62,14 +62,8 @@ module vc_port
   assign replay_ready = !replay_held;
   assign replay_take = replay_valid && !replay_held;
 
-  always_comb begin
-    replay_held_next = replay_held;
-    if (replay_take) begin
-      replay_held_next = 1'b1;
-    end else if (head_grant && replay_held) begin
-      replay_held_next = 1'b0;
-    end
-  end
+  // the grant is the last select of every register that it changes
+  assign replay_held_next = head_grant ? replay_take : replay_valid || replay_held;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -109,7 +103,10 @@ module vc_port
   // request skid buffer, a ring of two places
   logic [1:0] skid_count;
   logic [1:0] skid_count_next;
+  logic [1:0] count_stay;
+  logic [1:0] count_pop;
   logic       ready;
+  logic       ready_next;
   logic       write_pointer;
   logic       read_pointer;
   logic       read_pointer_next;
@@ -123,8 +120,11 @@ module vc_port
   assign accept = req_valid && req_ready;
   assign req_bank = bank_of(line_of(req_payload.address));
   assign skid_pop = head_grant && !replay_held;
-  assign skid_count_next = skid_count + 2'(accept) - 2'(skid_pop);
-  assign read_pointer_next = read_pointer ^ skid_pop;
+  assign count_stay = skid_count + 2'(accept);
+  assign count_pop = count_stay - 2'(!replay_held);
+  assign skid_count_next = head_grant ? count_pop : count_stay;
+  assign ready_next = head_grant ? accept_next_enable && count_pop != 2'd2 : accept_next_enable && count_stay != 2'd2;
+  assign read_pointer_next = head_grant ? read_pointer ^ !replay_held : read_pointer;
 
   // ready is registered from the next count, so the port is driven by a flop and its gate
   always_ff @(posedge clk) begin
@@ -135,7 +135,7 @@ module vc_port
       read_pointer <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      ready <= accept_next_enable && skid_count_next != 2'd2;
+      ready <= ready_next;
       write_pointer <= write_pointer ^ accept;
       read_pointer <= read_pointer_next;
     end
@@ -174,12 +174,18 @@ module vc_port
   localparam int WIDTH = $bits(request_t);
   localparam int HALF = WIDTH / 2;
 
+  logic [2:0] select_stay;
+  logic [2:0] select_grant;
   logic [2:0] head_select_next;
+  logic       pointer_grant;
 
   (* keep *) logic [2:0] head_select_low;
   (* keep *) logic [2:0] head_select_high;
 
-  assign head_select_next = {!replay_held_next && read_pointer_next, !replay_held_next && !read_pointer_next, replay_held_next};
+  assign select_stay = replay_valid || replay_held ? 3'b001 : {read_pointer, !read_pointer, 1'b0};
+  assign pointer_grant = read_pointer ^ !replay_held;
+  assign select_grant = replay_take ? 3'b001 : {pointer_grant, !pointer_grant, 1'b0};
+  assign head_select_next = head_grant ? select_grant : select_stay;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -204,22 +210,24 @@ module vc_port
   end
 
   // response credits
-  logic reserve;
-  logic forward_take;
-  logic credit_release;
-  logic rsp_pop;
+  logic [2:0] used_stay;
+  logic [2:0] used_grant;
+  logic       forward_take;
+  logic       credit_release;
+  logic       rsp_pop;
 
-  assign reserve = head_grant && !replay_held;
   assign forward_room = used != 3'd7;
   assign forward_take = forward_valid && forward_port == 2'(INDEX) && forward_room;
   assign credit_release = credit_return_valid && credit_return_port == 2'(INDEX);
   assign rsp_pop = rsp_valid && rsp_ready;
+  assign used_stay = used + 3'(forward_take) - 3'(rsp_pop) - 3'(credit_release);
+  assign used_grant = used_stay + 3'(!replay_held);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       used <= 3'd0;
     end else begin
-      used <= used + 3'(reserve) + 3'(forward_take) - 3'(rsp_pop) - 3'(credit_release);
+      used <= head_grant ? used_grant : used_stay;
     end
   end
 
@@ -331,6 +339,8 @@ module vc_port
       assert (write_pointer == (read_pointer ^ skid_count[0]));
       assert (head_select_low == {!replay_held && read_pointer, !replay_held && !read_pointer, replay_held});
       assert (head_select_high == head_select_low);
+      assert (skid_count_next == skid_count + 2'(accept) - 2'(skid_pop));
+      assert (read_pointer_next == (read_pointer ^ skid_pop));
     end
   end
 
