@@ -22,7 +22,6 @@ module vc_bank
   output logic            hold_valid,
   output logic [4:0]      hold_set,
   output logic [SETS-1:0] store_pending_sets,
-  input  logic            replay_hold,
 
   output logic            result_valid,
   output logic [1:0]      result_port,
@@ -584,7 +583,7 @@ module vc_bank
   assign stores_in_flight = 2'(issue_store) + 2'(lookup_store);
   assign flagged_waiting = |(queue_valid & queue_flagged);
 
-  assign port_ok = credit_count != '0 && !replay_hold && !flagged_waiting;
+  assign port_ok = credit_count != '0 && !flagged_waiting;
   assign load_ok = buffer_count != 3'(BUFFER_DEPTH);
   assign store_ok = buffer_count + 3'(stores_in_flight) < 3'(BUFFER_DEPTH);
 

@@ -17,8 +17,12 @@ module vc_mhu
   output logic [BANKS-1:0]     fill_op_valid,
   output fill_op_t [BANKS-1:0] fill_op,
   input  logic [BANKS-1:0]     fill_op_grant,
+  output logic [BANKS-1:0]     fill_op_valid_next,
+  output fill_kind_t [BANKS-1:0] fill_kind_next,
+  output logic [BANKS-1:0][4:0] fill_set_next,
 
   output logic [BANKS-1:0]     replay_hold,
+  output logic [BANKS-1:0]     replay_hold_next,
   output logic [PORTS-1:0]     replay_valid,
   output request_t             replay,
   input  logic [PORTS-1:0]     replay_ready,
@@ -118,14 +122,20 @@ module vc_mhu
   logic [4:0]             buffer_set [BUFFERS];
   logic [21:0]            buffer_tag [BUFFERS];
   logic [127:0]           buffer_data [BUFFERS][4];
+  logic [4:0]             buffer_set_next [BUFFERS];
   logic [BUFFERS-1:0]     sequencer_active;
   fill_kind_t             sequencer_kind [BUFFERS];
   logic [2:0]             sequencer_element [BUFFERS];
   logic [TARGETS-1:0]     sequencer_pending [BUFFERS];
+  logic [BUFFERS-1:0]     sequencer_active_next;
+  fill_kind_t             sequencer_kind_next [BUFFERS];
+  logic [2:0]             sequencer_element_next [BUFFERS];
+  logic [TARGETS-1:0]     sequencer_pending_next [BUFFERS];
 
   // forward queues, two places per sequencer
   forward_t               forward_slot [BUFFERS][2];
   logic [1:0]             forward_count [BUFFERS];
+  logic [1:0]             forward_count_next [BUFFERS];
   logic [BUFFERS-1:0]     forward_head;
   logic [BUFFERS-1:0]     forward_tail;
   logic                   forward_turn;
@@ -142,16 +152,19 @@ module vc_mhu
   logic [ENTRY_SPAN-1:0]  release_span;
 
   // element k waits for beat k / 2, and the tag write for every forward of the line
-  logic [BUFFERS-1:0] element_ready;
+  function automatic logic presents(logic active, fill_kind_t kind, logic full, logic [1:0] beat,
+                                    logic [2:0] element, logic [TARGETS-1:0] pending, logic [1:0] count);
+    case (kind)
+      FILL_WRITE: return active && (full || beat > element[2:1]);
+      FILL_TAG_WRITE: return active && pending == '0 && count == 2'd0;
+      default: return active;
+    endcase
+  endfunction
 
   always_comb begin
     for (int s = 0; s < BUFFERS; s++) begin
-      element_ready[s] = buffer_full[s] || buffer_beat[s] > sequencer_element[s][2:1];
-      case (sequencer_kind[s])
-        FILL_WRITE: sequencer_present[s] = sequencer_active[s] && element_ready[s];
-        FILL_TAG_WRITE: sequencer_present[s] = sequencer_active[s] && sequencer_pending[s] == '0 && forward_count[s] == 2'd0;
-        default: sequencer_present[s] = sequencer_active[s];
-      endcase
+      sequencer_present[s] = presents(sequencer_active[s], sequencer_kind[s], buffer_full[s], buffer_beat[s],
+                                      sequencer_element[s], sequencer_pending[s], forward_count[s]);
     end
   end
 
@@ -624,6 +637,11 @@ module vc_mhu
   logic [2:0]              replay_free_index;
   logic [1:0]              replay_pick_port;
   logic [2:0]              replay_pick_bank;
+  logic [REPLAY_DEPTH-1:0] replay_slot_valid_next;
+  logic [REPLAY_DEPTH-1:0] replay_waiting_next;
+  logic [2:0]              replay_bank_next [REPLAY_DEPTH];
+  logic                    replay_inflight_next;
+  logic [2:0]              replay_inflight_bank_next;
 
   assign replay_waits = !row_flagged && !(|(bus_match & entry_release));
   assign replay_ready_slots = replay_slot_valid & ~replay_waiting;
@@ -678,6 +696,36 @@ module vc_mhu
     end
   end
 
+  // the same hold after this edge, for the arbiters' registered copies
+  always_comb begin
+    replay_hold_next = '0;
+    for (int j = 0; j < REPLAY_DEPTH; j++) begin
+      if (replay_slot_valid_next[j] && !replay_waiting_next[j]) begin
+        replay_hold_next[replay_bank_next[j]] = 1'b1;
+      end
+    end
+    if (replay_inflight_next) begin
+      replay_hold_next[replay_inflight_bank_next] = 1'b1;
+    end
+    if (selected_flag) begin
+      replay_hold_next = replay_hold_next | (select & ~retry_bank);
+    end
+  end
+
+  // replay state after this edge
+  always_comb begin
+    for (int j = 0; j < REPLAY_DEPTH; j++) begin
+      replay_slot_valid_next[j] = replay_slot_valid[j] && !(replay_leave && replay_pick[j]);
+      replay_waiting_next[j] = replay_waiting[j] && !release_span[replay_entry[j]];
+      if (replay_enter[j]) begin
+        replay_slot_valid_next[j] = 1'b1;
+        replay_waiting_next[j] = replay_waits;
+      end
+    end
+    replay_inflight_next = replay_leave || (replay_inflight && !replay_issued);
+    replay_inflight_bank_next = replay_leave ? replay_pick_bank : replay_inflight_bank;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       replay_slot_valid <= '0;
@@ -688,27 +736,17 @@ module vc_mhu
         replay_older[j] <= '0;
       end
     end else begin
+      replay_slot_valid <= replay_slot_valid_next;
+      replay_waiting <= replay_waiting_next;
+      replay_inflight <= replay_inflight_next;
+      replay_inflight_bank <= replay_inflight_bank_next;
+      // every entry in the queue is older than the one arriving
       for (int j = 0; j < REPLAY_DEPTH; j++) begin
-        if (replay_waiting[j] && release_span[replay_entry[j]]) begin
-          replay_waiting[j] <= 1'b0;
-        end
-        if (replay_leave && replay_pick[j]) begin
-          replay_slot_valid[j] <= 1'b0;
-        end
-        // every entry in the queue is older than the one arriving
         if (replay_enter[j]) begin
-          replay_slot_valid[j] <= 1'b1;
-          replay_waiting[j] <= replay_waits;
           replay_older[j] <= replay_slot_valid;
         end else begin
           replay_older[j] <= replay_older[j] & ~replay_enter;
         end
-      end
-      if (replay_leave) begin
-        replay_inflight <= 1'b1;
-        replay_inflight_bank <= replay_pick_bank;
-      end else if (replay_issued) begin
-        replay_inflight <= 1'b0;
       end
     end
   end
@@ -738,6 +776,7 @@ module vc_mhu
     assign replay_request[j] = request;
     assign replay_port[j] = port;
     assign replay_bank[j] = bank;
+    assign replay_bank_next[j] = replay_enter[j] ? bus_bank : bank;
     assign replay_entry[j] = entry;
   end
 
@@ -908,6 +947,7 @@ module vc_mhu
     assign buffer_bank_select[s] = bank_select;
     assign buffer_set[s] = set;
     assign buffer_tag[s] = tag;
+    assign buffer_set_next[s] = beat_start && beat_buffer == 1'(s) ? order_line[7:3] : set;
 
     for (genvar k = 0; k < 4; k++) begin : g_beat
       logic beat_clk;
@@ -990,6 +1030,32 @@ module vc_mhu
     end
   end
 
+  // each bank's fill operation after this edge, for the arbiters' registered copies
+  // a line buffer never loads at an edge after which its sequencer is active, so its
+  // bank select stands as it is wherever it is used here
+  logic [BUFFERS-1:0] present_next;
+  logic [1:0]         beat_next [BUFFERS];
+  logic               second_next;
+
+  always_comb begin
+    for (int s = 0; s < BUFFERS; s++) begin
+      beat_next[s] = buffer_beat[s] + 2'(fill_accept && beat_buffer == 1'(s));
+      present_next[s] = presents(sequencer_active_next[s], sequencer_kind_next[s], full_next[s], beat_next[s],
+                                 sequencer_element_next[s], sequencer_pending_next[s], forward_count_next[s]);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      fill_op_valid_next[b] = 1'b0;
+      for (int s = 0; s < BUFFERS; s++) begin
+        if (present_next[s] && buffer_bank_select[s][b]) begin
+          fill_op_valid_next[b] = 1'b1;
+        end
+      end
+      second_next = sequencer_active_next[1] && buffer_bank_select[1][b];
+      fill_kind_next[b] = second_next ? sequencer_kind_next[1] : sequencer_kind_next[0];
+      fill_set_next[b] = second_next ? buffer_set_next[1] : buffer_set_next[0];
+    end
+  end
+
   // target read for forwarding, shared by the sequencers
   logic [BUFFERS-1:0] read_want;
   logic               read_select;
@@ -1052,49 +1118,67 @@ module vc_mhu
     end
   end
 
+  // sequencer next state, which carries the reset because the fill copies are loaded from it
+  always_comb begin
+    for (int s = 0; s < BUFFERS; s++) begin
+      sequencer_active_next[s] = sequencer_active[s];
+      sequencer_kind_next[s] = sequencer_kind[s];
+      sequencer_element_next[s] = sequencer_element[s];
+      if (start[s]) begin
+        sequencer_active_next[s] = 1'b1;
+        sequencer_kind_next[s] = FILL_TAG_READ;
+        sequencer_element_next[s] = '0;
+      end
+      if (tag_read_grant[s]) begin
+        sequencer_kind_next[s] = FILL_WRITE;
+      end
+      if (element_grant[s]) begin
+        sequencer_element_next[s] = sequencer_element[s] + 3'd1;
+        if (sequencer_element[s] == 3'd7) begin
+          sequencer_kind_next[s] = FILL_TAG_WRITE;
+        end
+      end
+      if (tag_write_grant[s]) begin
+        sequencer_active_next[s] = 1'b0;
+      end
+      sequencer_pending_next[s] = (sequencer_pending[s] & ~(read_push[s] ? read_clear : '0))
+                                  | (element_grant[s] ? element_targets[s] : '0);
+      forward_count_next[s] = forward_count[s] + 2'(read_push[s]) - 2'(forward_pop[s]);
+
+      if (reset) begin
+        sequencer_active_next[s] = 1'b0;
+        sequencer_kind_next[s] = FILL_TAG_READ;
+        sequencer_element_next[s] = '0;
+        sequencer_pending_next[s] = '0;
+        forward_count_next[s] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sequencer_active <= sequencer_active_next;
+    for (int s = 0; s < BUFFERS; s++) begin
+      sequencer_kind[s] <= sequencer_kind_next[s];
+      sequencer_element[s] <= sequencer_element_next[s];
+      sequencer_pending[s] <= sequencer_pending_next[s];
+      forward_count[s] <= forward_count_next[s];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      sequencer_active <= '0;
       forward_head <= '0;
       forward_tail <= '0;
       forward_turn <= 1'b0;
       read_turn <= 1'b0;
-      for (int s = 0; s < BUFFERS; s++) begin
-        sequencer_kind[s] <= FILL_TAG_READ;
-        sequencer_element[s] <= '0;
-        sequencer_pending[s] <= '0;
-        forward_count[s] <= '0;
-      end
     end else begin
       for (int s = 0; s < BUFFERS; s++) begin
-        if (start[s]) begin
-          sequencer_active[s] <= 1'b1;
-          sequencer_kind[s] <= FILL_TAG_READ;
-          sequencer_element[s] <= '0;
-        end
-        if (tag_read_grant[s]) begin
-          sequencer_kind[s] <= FILL_WRITE;
-        end
-        if (element_grant[s]) begin
-          sequencer_element[s] <= sequencer_element[s] + 3'd1;
-          if (sequencer_element[s] == 3'd7) begin
-            sequencer_kind[s] <= FILL_TAG_WRITE;
-          end
-        end
-        if (tag_write_grant[s]) begin
-          sequencer_active[s] <= 1'b0;
-        end
-
-        sequencer_pending[s] <= (sequencer_pending[s] & ~(read_push[s] ? read_clear : '0))
-                                | (element_grant[s] ? element_targets[s] : '0);
-
         if (read_push[s]) begin
           forward_tail[s] <= ~forward_tail[s];
         end
         if (forward_pop[s]) begin
           forward_head[s] <= ~forward_head[s];
         end
-        forward_count[s] <= forward_count[s] + 2'(read_push[s]) - 2'(forward_pop[s]);
       end
       if (read_want[0] && read_want[1]) begin
         read_turn <= ~read_select;
@@ -1161,6 +1245,7 @@ module vc_mhu
       assert (!(allocate && order_count == entry_count_t'(MHU_ENTRIES)));
       assert (!(beat_start && order_count == '0));
       assert (!(sequencer_active == 2'b11 && buffer_bank_select[0] == buffer_bank_select[1]));
+      assert (!(beat_start && sequencer_active_next[beat_buffer]));
       assert (!(replay_issued && !replay_inflight));
       assert (!(merge_write && !any_match));
       assert (mreq_valid == (mreq_count != '0));

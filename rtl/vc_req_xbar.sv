@@ -21,6 +21,10 @@ module vc_req_xbar
   input  logic     [BANKS-1:0]          fill_op_valid,
   input  fill_op_t [BANKS-1:0]          fill_op,
   output logic     [BANKS-1:0]          fill_op_grant,
+  input  logic     [BANKS-1:0]          fill_op_valid_next,
+  input  fill_kind_t [BANKS-1:0]        fill_kind_next,
+  input  logic     [BANKS-1:0][4:0]     fill_set_next,
+  input  logic     [BANKS-1:0]          replay_hold_next,
 
   output logic     [BANKS-1:0]          issue_valid,
   output logic     [BANKS-1:0][1:0]     issue_port,
@@ -47,11 +51,16 @@ module vc_req_xbar
   logic [BANKS-1:0][PORTS-1:0] grant;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic             fill_valid_q;
+    fill_kind_t       fill_kind_q;
+    logic [4:0]       fill_set_q;
+    logic             replay_hold_q;
     logic             tag_read_presented;
     logic             tag_read_waiting;
     logic             fill_grant;
     logic [PORTS-1:0] head_valid;
     logic [PORTS-1:0] replay;
+    logic [PORTS-1:0] open_request;
     logic [PORTS-1:0] request;
     logic [PORTS-1:0] quiet_request;
     logic [PORTS-1:0] any_grant;
@@ -61,10 +70,28 @@ module vc_req_xbar
     logic [1:0]       last;
     request_t         selected;
 
+    // the fill's control and the replay hold are registered here from the miss unit's next
+    // state, so that the grant does not wait for the miss unit's operation select
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        fill_valid_q <= 1'b0;
+        fill_kind_q <= FILL_TAG_READ;
+        replay_hold_q <= 1'b0;
+      end else begin
+        fill_valid_q <= fill_op_valid_next[bank];
+        fill_kind_q <= fill_kind_next[bank];
+        replay_hold_q <= replay_hold_next[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      fill_set_q <= fill_set_next[bank];
+    end
+
     // fill operation first
-    assign tag_read_presented = fill_op_valid[bank] && fill_op[bank].kind == FILL_TAG_READ;
-    assign tag_read_waiting = tag_read_presented && (store_pending_sets[bank][fill_op[bank].set] || replay_hold[bank]);
-    assign fill_grant = fill_op_valid[bank] && !tag_read_waiting;
+    assign tag_read_presented = fill_valid_q && fill_kind_q == FILL_TAG_READ;
+    assign tag_read_waiting = tag_read_presented && (store_pending_sets[bank][fill_set_q] || replay_hold_q);
+    assign fill_grant = fill_valid_q && !tag_read_waiting;
 
     // this bank's own copy of each port's replay_held
     for (genvar port = 0; port < PORTS; port++) begin : g_head
@@ -83,16 +110,18 @@ module vc_req_xbar
       assign set = set_of(line_of(head[port].address));
       assign held = hold_valid[bank] && hold_set[bank] == set;
       // a replay passes a waiting tag read, which in turn waits for the replay hold to clear
-      assign presented_held = tag_read_presented && !replay[port] && fill_op[bank].set == set;
-      assign allowed = replay[port] || port_ok[bank];
+      assign presented_held = tag_read_presented && !replay[port] && fill_set_q == set;
+      assign allowed = replay[port] || (port_ok[bank] && !replay_hold_q);
       assign room = head[port].store ? store_ok[bank] : load_ok[bank];
-      assign request[port] = head_valid[port] && head_bank[port] == 3'(bank) && !held && !presented_held && allowed && room;
+      assign open_request[port] = head_valid[port] && head_bank[port] == 3'(bank) && !held && allowed && room;
+      assign request[port] = open_request[port] && !presented_held;
       assign quiet_request[port] = request[port] && (head[port].store || replay[port]);
     end
 
     // round robin from the port after the last one served, with and without port loads
     // in parallel, to keep the late tag read decision out of the arbitration
-    assign any_grant = round_robin(request, last);
+    // any_grant serves only cycles without a presented tag read, so it skips that set hold
+    assign any_grant = round_robin(open_request, last);
     assign quiet_grant = round_robin(quiet_request, last);
     assign chosen = fill_grant ? '0 : tag_read_presented ? quiet_grant : any_grant;
 
@@ -129,7 +158,17 @@ module vc_req_xbar
     assign issue_port[bank] = winner;
     assign issue_replay[bank] = (chosen & replay) != '0;
     assign issue_fill[bank] = fill_grant;
-    assign issue_fill_op[bank] = fill_op[bank];
+    assign issue_fill_op[bank] = {fill_kind_q, fill_set_q, fill_op[bank].element, fill_op[bank].tag, fill_op[bank].data};
+
+    // invariants
+    always_ff @(posedge clk) begin
+      if (reset_n) begin
+        assert (fill_valid_q == fill_op_valid[bank]);
+        assert (fill_kind_q == fill_op[bank].kind);
+        assert (fill_set_q == fill_op[bank].set);
+        assert (replay_hold_q == replay_hold[bank]);
+      end
+    end
   end
 
   // grants back to the ports

@@ -209,6 +209,10 @@ module vc_slice #(
   logic     [BANKS-1:0]           fill_op_valid;
   fill_op_t [BANKS-1:0]           fill_op;
   logic     [BANKS-1:0]           fill_op_grant;
+  logic     [BANKS-1:0]           fill_op_valid_next;
+  fill_kind_t [BANKS-1:0]         fill_kind_next;
+  logic     [BANKS-1:0][4:0]      fill_set_next;
+  logic     [BANKS-1:0]           replay_hold_next;
   logic     [BANKS-1:0]           issue_valid;
   logic     [BANKS-1:0][1:0]      issue_port;
   logic     [BANKS-1:0]           issue_replay;
@@ -234,6 +238,10 @@ module vc_slice #(
     .fill_op_valid      (fill_op_valid),
     .fill_op            (fill_op),
     .fill_op_grant      (fill_op_grant),
+    .fill_op_valid_next (fill_op_valid_next),
+    .fill_kind_next     (fill_kind_next),
+    .fill_set_next      (fill_set_next),
+    .replay_hold_next   (replay_hold_next),
     .issue_valid        (issue_valid),
     .issue_port         (issue_port),
     .issue_replay       (issue_replay),
@@ -275,7 +283,6 @@ module vc_slice #(
     .hold_valid         (hold_valid[0]),
     .hold_set           (hold_set[0]),
     .store_pending_sets (store_pending_sets[0]),
-    .replay_hold        (replay_hold[0]),
     .result_valid       (result_valid[0]),
     .result_port        (result_port[0]),
     .result             (result[0]),
@@ -309,7 +316,6 @@ module vc_slice #(
     .hold_valid         (hold_valid[1]),
     .hold_set           (hold_set[1]),
     .store_pending_sets (store_pending_sets[1]),
-    .replay_hold        (replay_hold[1]),
     .result_valid       (result_valid[1]),
     .result_port        (result_port[1]),
     .result             (result[1]),
@@ -343,7 +349,6 @@ module vc_slice #(
     .hold_valid         (hold_valid[2]),
     .hold_set           (hold_set[2]),
     .store_pending_sets (store_pending_sets[2]),
-    .replay_hold        (replay_hold[2]),
     .result_valid       (result_valid[2]),
     .result_port        (result_port[2]),
     .result             (result[2]),
@@ -377,7 +382,6 @@ module vc_slice #(
     .hold_valid         (hold_valid[3]),
     .hold_set           (hold_set[3]),
     .store_pending_sets (store_pending_sets[3]),
-    .replay_hold        (replay_hold[3]),
     .result_valid       (result_valid[3]),
     .result_port        (result_port[3]),
     .result             (result[3]),
@@ -411,7 +415,6 @@ module vc_slice #(
     .hold_valid         (hold_valid[4]),
     .hold_set           (hold_set[4]),
     .store_pending_sets (store_pending_sets[4]),
-    .replay_hold        (replay_hold[4]),
     .result_valid       (result_valid[4]),
     .result_port        (result_port[4]),
     .result             (result[4]),
@@ -445,7 +448,6 @@ module vc_slice #(
     .hold_valid         (hold_valid[5]),
     .hold_set           (hold_set[5]),
     .store_pending_sets (store_pending_sets[5]),
-    .replay_hold        (replay_hold[5]),
     .result_valid       (result_valid[5]),
     .result_port        (result_port[5]),
     .result             (result[5]),
@@ -479,7 +481,6 @@ module vc_slice #(
     .hold_valid         (hold_valid[6]),
     .hold_set           (hold_set[6]),
     .store_pending_sets (store_pending_sets[6]),
-    .replay_hold        (replay_hold[6]),
     .result_valid       (result_valid[6]),
     .result_port        (result_port[6]),
     .result             (result[6]),
@@ -513,7 +514,6 @@ module vc_slice #(
     .hold_valid         (hold_valid[7]),
     .hold_set           (hold_set[7]),
     .store_pending_sets (store_pending_sets[7]),
-    .replay_hold        (replay_hold[7]),
     .result_valid       (result_valid[7]),
     .result_port        (result_port[7]),
     .result             (result[7]),
@@ -563,7 +563,11 @@ module vc_slice #(
     .fill_op_valid       (fill_op_valid),
     .fill_op             (fill_op),
     .fill_op_grant       (fill_op_grant),
+    .fill_op_valid_next  (fill_op_valid_next),
+    .fill_kind_next      (fill_kind_next),
+    .fill_set_next       (fill_set_next),
     .replay_hold         (replay_hold),
+    .replay_hold_next    (replay_hold_next),
     .replay_valid        (replay_valid),
     .replay              (replay),
     .replay_ready        (replay_ready),
