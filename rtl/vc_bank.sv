@@ -21,7 +21,8 @@ module vc_bank
   output logic            store_ok,
   output logic            hold_valid,
   output logic [4:0]      hold_set,
-  output logic [SETS-1:0] store_pending_sets,
+  input  logic [4:0]      fill_set_next,
+  output logic            store_pending_fill,
 
   output logic            result_valid,
   output logic [1:0]      result_port,
@@ -587,20 +588,26 @@ module vc_bank
   assign load_ok = buffer_count != 3'(BUFFER_DEPTH);
   assign store_ok = buffer_count + 3'(stores_in_flight) < 3'(BUFFER_DEPTH);
 
-  always_comb begin
-    store_pending_sets = '0;
-    if (issue_store) begin
-      store_pending_sets[issue_set] = 1'b1;
-    end
-    if (lookup_store) begin
-      store_pending_sets[lookup_set] = 1'b1;
-    end
+  // store pending for the fill's set
+  // the lookup and buffer compares are registered against the next fill set, and
+  // issue_fill_op.set is the arbiter's registered copy of the current one
+  logic                    lookup_match;
+  logic [BUFFER_DEPTH-1:0] buffer_match;
+
+  always_ff @(posedge clk) begin
+    lookup_match <= issue_set == fill_set_next;
     for (int j = 0; j < BUFFER_DEPTH; j++) begin
-      if (buffer_valid[j]) begin
-        store_pending_sets[buffer_set[j]] = 1'b1;
+      if (lookup_store && buffer_tail == 2'(j)) begin
+        buffer_match[j] <= lookup_set == fill_set_next;
+      end else begin
+        buffer_match[j] <= buffer_set[j] == fill_set_next;
       end
     end
   end
+
+  assign store_pending_fill = (issue_store && issue_set == issue_fill_op.set)
+                              || (lookup_store && lookup_match)
+                              || |(buffer_valid & buffer_match);
 
   // events
   always_ff @(posedge clk) begin
@@ -618,9 +625,25 @@ module vc_bank
   end
 
   // invariants
-  logic [22:0] other_half;
+  logic [22:0]     other_half;
+  logic [SETS-1:0] store_pending_sets;
 
   assign other_half = victim ? kept_word[22:0] : kept_word[45:23];
+
+  always_comb begin
+    store_pending_sets = '0;
+    if (issue_store) begin
+      store_pending_sets[issue_set] = 1'b1;
+    end
+    if (lookup_store) begin
+      store_pending_sets[lookup_set] = 1'b1;
+    end
+    for (int j = 0; j < BUFFER_DEPTH; j++) begin
+      if (buffer_valid[j]) begin
+        store_pending_sets[buffer_set[j]] = 1'b1;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (!reset) begin
@@ -636,6 +659,7 @@ module vc_bank
       assert (!(issue_tag_write && other_half[22] && other_half[21:0] == issue_tag));
       assert (!(tag_read_now && hold_valid));
       assert (!(walk_valid && (issue_q_valid || buffer_count != '0)));
+      assert (store_pending_fill == store_pending_sets[issue_fill_op.set]);
     end
   end
 

@@ -16,7 +16,7 @@ module vc_req_xbar
   input  logic     [BANKS-1:0]          store_ok,
   input  logic     [BANKS-1:0]          hold_valid,
   input  logic     [BANKS-1:0][4:0]     hold_set,
-  input  logic     [BANKS-1:0][SETS-1:0] store_pending_sets,
+  input  logic     [BANKS-1:0]          store_pending_fill,
 
   input  logic     [BANKS-1:0]          fill_op_valid,
   input  fill_op_t [BANKS-1:0]          fill_op,
@@ -90,7 +90,7 @@ module vc_req_xbar
 
     // fill operation first
     assign tag_read_presented = fill_valid_q && fill_kind_q == FILL_TAG_READ;
-    assign tag_read_waiting = tag_read_presented && (store_pending_sets[bank][fill_set_q] || replay_hold_q);
+    assign tag_read_waiting = tag_read_presented && (store_pending_fill[bank] || replay_hold_q);
     assign fill_grant = fill_valid_q && !tag_read_waiting;
 
     // this bank's own copy of each port's replay_held
