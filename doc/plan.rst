@@ -262,7 +262,7 @@ With the array straps the ir check of sign-off read 1.97% on VDD and 1.84% on VS
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 3411c22, whose last change copied the reset synchronizers' output stage (the copy was named ``stage2_bulk`` there, and ``stage3_bulk`` since). Every later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit and in the run record that shows it. Four changes had such reasons, a fifth follows from the port budgets and a sixth from a failing test of the review of these changes. All six are made, and two of the first are partly taken back after the placement of runs 08 (below). Three more follow from the layout of runs 09, and they are made as well.
+The RTL is frozen as of commit 3411c22, whose last change copied the reset synchronizers' output stage (the copy was named ``stage2_bulk`` there, and ``stage3_bulk`` since). Every later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its commit and in the run record that shows it. Four changes had such reasons, a fifth follows from the port budgets and a sixth from a failing test of the review of these changes. All six are made, and two of the first are partly taken back after the placement of runs 08 (below). Three more follow from the layout of runs 09, and four from the setup failures of runs 15. All of them are made.
 
 =================================================== ================================================== ===========
 change                                              reason                                             status
@@ -290,17 +290,35 @@ a one-hot bank register in each line buffer, in     runs 09: ``g_buffer[1].bank`
 place of the 3-bit one                              path of the placement (-62.8 ps, ideal clocks)
 a third output flop in the core's reset             runs 09: the ``fill_ready`` output misses setup by done
 synchronizer (``stage3_port``) for the output gates 32.9 ps from ``stage3``
+the port's skid buffer as a two-place ring, each    runs 15: worst setup -204.9 ps at SS on 3,229      done
+place written only on an accept at its write        endpoints, from ``u_mhu.g_buffer[0].set[3]`` to
+pointer, with a one-hot head select registered from ``g_port[1].u_port.used[1]``, and -204.1 ps at the
+the next state                                      skid head's gate enables behind the grant
+the grant as the last 2:1 select of the port's      runs 15: 101.6 ps of the worst path (-204.9 ps at  done
+state and of each bank's ``credit_count``           SS) lies after ``head_grant``, in the update of
+                                                    ``used``
+registered copies of the fill's valid, kind and set runs 15: the worst path (-204.9 ps at SS) takes    done
+and of ``replay_hold`` at each bank's arbiter,      455 ps from the line buffer's set to the tag read
+loaded from the miss unit's next state              decision
+a registered store-pending bit for the fill's set   runs 15: the 32:1 store-pending select and the tag done
+in each bank, in place of ``store_pending_sets``    read wait take 156.7 ps of the worst path (-204.9
+                                                    ps at SS)
 =================================================== ================================================== ===========
 
-Every transfer at the ports keeps its cycle, except the first after a reset, which the extra synchronizer flop moves one edge later (interface specification, Resets). The changes are made as follows.
+Every transfer at the ports keeps its cycle, except the first after a reset, which the extra synchronizer flop moves one edge later (interface specification, Resets). The four changes that follow from runs 15 keep every transfer in its cycle. The changes are made as follows.
 
-- The gates of the bank's result register, store buffer and outbound queue no longer take the tag hit. They open for every lookup that could write them, and the hit is on the data side. The skid buffer head and the miss unit's decision stage keep the late term in their gate enables, as in the frozen RTL. With the late term on the data side, the placement of runs 08 (ideal clocks) failed by up to 165.9 ps at SS at ``skid_head``, where the grant reached all 112 bits as a load or hold select through about 100 ps of buffers, and in the miss unit's decision stage. In the clock tree each gate is placed and clocked at its own registers (Clock tree), so an enable costs only the gate's setup. The bank's result register opens for every port lookup. ``result_valid`` is a flop of its own, reset and clocked every cycle, and is set for a port load that hits and for a port store that is not a replay. A store is therefore acknowledged at its lookup whether it hits or misses, and a replayed store is not acknowledged again.
+- The gates of the bank's result register, store buffer and outbound queue no longer take the tag hit. They open for every lookup that could write them, and the hit is on the data side. The miss unit's decision stage keeps the late term in its gate enables, as in the frozen RTL. With the late term on the data side, the placement of runs 08 (ideal clocks) failed by up to 165.9 ps at SS at the skid buffer's head, where the grant reached all 112 bits as a load or hold select through about 100 ps of buffers, and in the miss unit's decision stage. The skid buffer therefore kept the grant in its head's gate enable until runs 15, and is now a ring whose places never take the grant (below). In the clock tree each gate is placed and clocked at its own registers (Clock tree), so an enable costs only the gate's setup. The bank's result register opens for every port lookup. ``result_valid`` is a flop of its own, reset and clocked every cycle, and is set for a port load that hits and for a port store that is not a replay. A store is therefore acknowledged at its lookup whether it hits or misses, and a replayed store is not acknowledged again.
 - A store lookup writes the store buffer entry at the tail, and a port lookup that holds an outbound credit writes the outbound queue entry at the tail. The issue rules keep both entries free, and only a hit or a message makes the entry valid.
 - In the miss unit the gates of the memory request place, the replay place, the store-merge slot, the entry line and the target places open only for a handled message that takes the place.
 - The bank's issue register, whose gate took the crossbar's grant, is clocked every cycle and read only while ``issue_q_valid`` is set.
-- The skid buffer head's gate opens when the head loads: on an accept into an empty buffer, on an accept while its one entry is granted, and on a grant of a full buffer. The tail's gate opens on every accept. A request accepted into an empty buffer is in the head at the accepting edge.
+- The skid buffer is a ring of two places with a write pointer, a read pointer and a count. A place is written only by an accept while the write pointer names it, so its gate enable holds no grant, and a request accepted into an empty buffer is in the place that the read pointer names at the accepting edge. A grant of the skid buffer moves the read pointer and lowers the count, and no request moves between the places.
+- The port's head is an AND-OR select of the replay slot and the two places. Its one-hot select (replay slot, place 0, place 1) is held in registers that are loaded from the port's next ``replay_held`` and read pointer, so the select is ready at the edge and the grant does not reach the head's 115 bits.
+- In the port, ``used``, ``skid_count``, ``ready``, ``replay_held`` and its copies, the read pointer and the head select registers each take their next value from two values formed from registers and early inputs, one for a granted head and one for a head that waits, and ``head_grant`` picks between them as the last gate. The bank's ``credit_count`` is formed the same way, with ``credit_take`` as the last select.
+- Each bank's arbiter registers the fill operation's valid bit, kind and set and the bank's ``replay_hold`` at every edge, from the miss unit's state as it stands after that edge. The copies therefore equal the miss unit's outputs in every cycle, which an assertion checks. The tag read's qualification, the presented set hold, the fill grant, the replay hold on port heads and the kind and set issued to the bank use the copies, so the grant no longer waits for the sequencer's operation select. The fill's element, tag and data still come from the miss unit at once, because they go only to the issue register. The sequencer's next state carries the reset, so the copies hold in the first cycle after a reset as well.
+- The replay hold on port heads is applied in the arbiter from its copy, and ``port_ok`` no longer carries it. The round robin over all port heads (``any_grant``) takes its requests without the presented set hold, because it is used only in a cycle without a presented tag read, when that hold is zero.
+- Each bank forms the store-pending bit for the fill's set itself. The set compares of the lookup stage and of each store buffer entry are registered against the fill's next set, and only the store in the issue stage is compared at once, with the arbiter's copy of the set. An assertion checks that the bit equals the bit of the fill's set among all sets with a store in flight or buffered.
 - Each bank registers its own copy of the tag walk's next state (``walk_valid``, ``walk_set``), equal to the walk flops of ``vc_slice`` in every cycle.
-- Each port keeps one copy of ``replay_held`` for each bank, which that bank's arbiter uses for its control decisions, and two more that select the port's head mux, one for each half of the head (Unit interfaces).
+- Each port keeps one copy of ``replay_held`` for each bank, which that bank's arbiter uses for its control decisions, and two copies of the head select, one for each half of the head (Unit interfaces).
 - Every copy carries the keep attribute, and synthesis keeps a register on a keep wire apart from an equal register. The synthesized netlist of 2a67fab at 16 entries (108,445 cells) holds 11 ``replay_held`` flops per port, the walk flops of all eight banks (48) and four flops in each reset synchronizer, ``stage3`` and ``stage3_bulk`` among them. The walk flops of ``vc_slice`` carry no keep and are merged into bank 7's copy, which therefore also drives the walk's next state and the configuration copy.
 - ``mreq_valid``, ``fill_ready`` and ``reqN_ready`` are registered from the next state of their counters and buffers, and pass only their reset gate. ``mreq_payload`` is driven by an output register that takes the memory request queue's next head. ``mreq_ready`` selects only between two values formed from registers, the current head and the entry after it, because the select of the next head failed at this register in the placement of runs 08 (112 endpoints at -110 ps). When the queue holds at most one request, the entry after the head is the message on the miss bus, and an empty queue takes that message as well. The register may then hold a request that was not pushed, while ``mreq_valid`` is low. ``rspN_valid``, ``rspN_payload``, ``ring_out_valid``, ``ring_out_payload`` and ``thermal_alert`` were already driven by flops.
 - The miss unit compares the line of the message being loaded onto the bus with the entries as they will stand after that edge, and registers the result (``bus_match``) with ``bus_message``. An entry allocated at that edge counts as valid with ``bus_line``, and an entry released at it as invalid. The decision stage takes all its match terms from ``bus_match``, so the line compare against every entry no longer lies between the bus register and the gate enables. In every cycle with a message on the bus an assertion compares ``bus_match`` with the match against the current entries, and the testbench fails on any difference. The bus register also takes the select as a one-hot bank (``bus_select``), which picks ``fill_busy`` and drives ``message_pop``, ``retry_bank`` and ``replay_hold``. The binary ``bus_bank`` remains for the replay place.
@@ -315,13 +333,13 @@ The types below are in ``vc_pkg``. ``request_t`` is the request payload in its p
 The interfaces below are those of the RTL.
 
 Port to request crossbar (per port)
-    ``skid_valid`` (the skid buffer has a head and a credit is free), ``head`` (``request_t``), ``head_bank``, ``head_replay`` (eight bits, one for each bank: the head is the replay slot), ``head_grant`` (from the crossbar: the head issues at this edge). The port drives ``head`` and ``head_bank`` from the replay slot while ``replay_held`` is set, and from the skid buffer head otherwise. The mux takes its select from two copies of ``replay_held`` in the port, one for each half of the head, and each bit of ``head_replay`` is a further copy for one bank. A bank sees a valid head while its bit of ``head_replay`` or ``skid_valid`` is set, and uses its bit wherever the arbitration treats a replay differently from a new request. Every copy equals ``replay_held`` in every cycle.
+    ``skid_valid`` (the skid buffer has a head and a credit is free), ``head`` (``request_t``), ``head_bank``, ``head_replay`` (eight bits, one for each bank: the head is the replay slot), ``head_grant`` (from the crossbar: the head issues at this edge). The port drives ``head`` and ``head_bank`` from the replay slot while ``replay_held`` is set, and otherwise from the skid buffer place that the read pointer names. The mux takes a one-hot select of three bits (replay slot, place 0, place 1) from two registers in the port, one for each half of the head, and ``head_bank`` follows the upper half's copy. Each bit of ``head_replay`` is a copy of ``replay_held`` for one bank. A bank sees a valid head while its bit of ``head_replay`` or ``skid_valid`` is set, and uses its bit wherever the arbitration treats a replay differently from a new request. Every copy equals ``replay_held`` in every cycle, and both select copies equal the select formed from ``replay_held`` and the read pointer.
 
 Bank to request crossbar (per bank)
-    ``port_ok`` (an outbound credit is free and no replay hold from the bank's own flagged messages), ``load_ok`` (store buffer not full), ``store_ok`` (store buffer room), ``hold_valid`` and ``hold_set`` (set hold), ``store_pending_sets`` (32 bits, stores in flight or buffered by set).
+    ``port_ok`` (an outbound credit is free and no replay hold from the bank's own flagged messages), ``load_ok`` (store buffer not full), ``store_ok`` (store buffer room), ``hold_valid`` and ``hold_set`` (set hold), ``store_pending_fill`` (a store to the fill's set is in the issue or lookup stage or the store buffer). The bank takes ``fill_set_next`` from the miss unit for it.
 
 Miss unit to request crossbar (per bank)
-    ``fill_op_valid``, ``fill_op`` (kind: tag read, element write, tag write; set, element, tag, data), ``fill_op_grant``, ``replay_hold``. The crossbar grants a tag read only when its set's bit of ``store_pending_sets`` is clear and ``replay_hold`` of the bank is low, and grants other fill operations at once.
+    ``fill_op_valid``, ``fill_op`` (kind: tag read, element write, tag write; set, element, tag, data), ``fill_op_grant``, ``replay_hold``, and the values that these take after the edge (``fill_op_valid_next``, ``fill_kind_next``, ``fill_set_next``, ``replay_hold_next``), which the crossbar registers. The crossbar grants a tag read only when ``store_pending_fill`` and its copy of ``replay_hold`` are low, and grants other fill operations at once. The current values are used only by the assertions and by the issue of the fill's element, tag and data.
 
 Request crossbar to bank (per bank)
     ``issue_valid``, ``issue_port``, ``issue_replay``, ``issue_fill``, and the request or fill operation. The bank registers it at edge 1.
