@@ -315,7 +315,7 @@ Every transfer at the ports keeps its cycle, except the first after a reset, whi
 - The port's head is an AND-OR select of the replay slot and the two places. Its one-hot select (replay slot, place 0, place 1) is held in registers that are loaded from the port's next ``replay_held`` and read pointer, so the select is ready at the edge and the grant does not reach the head's 115 bits.
 - In the port, ``used``, ``skid_count``, ``ready``, ``replay_held`` and its copies, the read pointer and the head select registers each take their next value from two values formed from registers and early inputs, one for a granted head and one for a head that waits, and ``head_grant`` picks between them as the last gate. The bank's ``credit_count`` is formed the same way, with ``credit_take`` as the last select.
 - Each bank's arbiter registers the fill operation's valid bit, kind and set and the bank's ``replay_hold`` at every edge, from the miss unit's state as it stands after that edge. The copies therefore equal the miss unit's outputs in every cycle, which an assertion checks. The tag read's qualification, the presented set hold, the fill grant, the replay hold on port heads and the kind and set issued to the bank use the copies, so the grant no longer waits for the sequencer's operation select. The fill's element, tag and data still come from the miss unit at once, because they go only to the issue register. The sequencer's next state carries the reset, so the copies hold in the first cycle after a reset as well.
-- The replay hold on port heads is applied in the arbiter from its copy, and ``port_ok`` no longer carries it. The round robin over all port heads (``any_grant``) takes its requests without the presented set hold, because it is used only in a cycle without a presented tag read, when that hold is zero.
+- The miss unit's part of the replay hold on port heads (a replay ready, released or flagged on the miss bus) is applied in the arbiter from its copy, and ``port_ok`` no longer carries it. The bank's own part, a flagged message in its outbound queue, stays in ``port_ok``, because the miss unit cannot see that queue. The round robin over all port heads (``any_grant``) takes its requests without the presented set hold, because it is used only in a cycle without a presented tag read, when that hold is zero.
 - Each bank forms the store-pending bit for the fill's set itself. The set compares of the lookup stage and of each store buffer entry are registered against the fill's next set, and only the store in the issue stage is compared at once, with the arbiter's copy of the set. An assertion checks that the bit equals the bit of the fill's set among all sets with a store in flight or buffered.
 - Each bank registers its own copy of the tag walk's next state (``walk_valid``, ``walk_set``), equal to the walk flops of ``vc_slice`` in every cycle.
 - Each port keeps one copy of ``replay_held`` for each bank, which that bank's arbiter uses for its control decisions, and two copies of the head select, one for each half of the head (Unit interfaces).
@@ -333,7 +333,7 @@ The types below are in ``vc_pkg``. ``request_t`` is the request payload in its p
 The interfaces below are those of the RTL.
 
 Port to request crossbar (per port)
-    ``skid_valid`` (the skid buffer has a head and a credit is free), ``head`` (``request_t``), ``head_bank``, ``head_replay`` (eight bits, one for each bank: the head is the replay slot), ``head_grant`` (from the crossbar: the head issues at this edge). The port drives ``head`` and ``head_bank`` from the replay slot while ``replay_held`` is set, and otherwise from the skid buffer place that the read pointer names. The mux takes a one-hot select of three bits (replay slot, place 0, place 1) from two registers in the port, one for each half of the head, and ``head_bank`` follows the upper half's copy. Each bit of ``head_replay`` is a copy of ``replay_held`` for one bank. A bank sees a valid head while its bit of ``head_replay`` or ``skid_valid`` is set, and uses its bit wherever the arbitration treats a replay differently from a new request. Every copy equals ``replay_held`` in every cycle, and both select copies equal the select formed from ``replay_held`` and the read pointer.
+    ``skid_valid`` (the skid buffer has a head and a credit is free), ``head`` (``request_t``), ``head_bank``, ``head_replay`` (eight bits, one for each bank: the head is the replay slot), ``head_grant`` (from the crossbar: the head issues at this edge). The port drives ``head`` and ``head_bank`` from the replay slot while ``replay_held`` is set, and otherwise from the skid buffer place that the read pointer names. The mux takes a one-hot select of three bits (replay slot, place 0, place 1) from two registers in the port, one for each half of the head, and ``head_bank`` follows the upper half's copy. Each bit of ``head_replay`` is a copy of ``replay_held`` for one bank. A bank sees a valid head while its bit of ``head_replay`` or ``skid_valid`` is set, and uses its bit wherever the arbitration treats a replay differently from a new request. Every copy equals ``replay_held`` in every cycle, and both select copies equal the select formed from ``replay_held`` and the read pointer. A core reset sets them to place 0, as that select reads with both at zero.
 
 Bank to request crossbar (per bank)
     ``port_ok`` (an outbound credit is free and no replay hold from the bank's own flagged messages), ``load_ok`` (store buffer not full), ``store_ok`` (store buffer room), ``hold_valid`` and ``hold_set`` (set hold), ``store_pending_fill`` (a store to the fill's set is in the issue or lookup stage or the store buffer). The bank takes ``fill_set_next`` from the miss unit for it.

@@ -660,6 +660,7 @@ module vc_bank
       assert (!(tag_read_now && hold_valid));
       assert (!(walk_valid && (issue_q_valid || buffer_count != '0)));
       assert (store_pending_fill == store_pending_sets[issue_fill_op.set]);
+      assert (!(issue_valid && !issue_fill && !issue_replay && flagged_waiting));
     end
   end
 
