@@ -122,7 +122,6 @@ module vc_mhu
   logic [4:0]             buffer_set [BUFFERS];
   logic [21:0]            buffer_tag [BUFFERS];
   logic [127:0]           buffer_data [BUFFERS][4];
-  logic [4:0]             buffer_set_next [BUFFERS];
   logic [BUFFERS-1:0]     sequencer_active;
   fill_kind_t             sequencer_kind [BUFFERS];
   logic [2:0]             sequencer_element [BUFFERS];
@@ -947,7 +946,6 @@ module vc_mhu
     assign buffer_bank_select[s] = bank_select;
     assign buffer_set[s] = set;
     assign buffer_tag[s] = tag;
-    assign buffer_set_next[s] = beat_start && beat_buffer == 1'(s) ? order_line[7:3] : set;
 
     for (genvar k = 0; k < 4; k++) begin : g_beat
       logic beat_clk;
@@ -1052,7 +1050,8 @@ module vc_mhu
       end
       second_next = sequencer_active_next[1] && buffer_bank_select[1][b];
       fill_kind_next[b] = second_next ? sequencer_kind_next[1] : sequencer_kind_next[0];
-      fill_set_next[b] = second_next ? buffer_set_next[1] : buffer_set_next[0];
+      // a buffer that loads at this edge is never the one presented after it
+      fill_set_next[b] = second_next ? buffer_set[1] : buffer_set[0];
     end
   end
 

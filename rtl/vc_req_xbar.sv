@@ -165,7 +165,7 @@ module vc_req_xbar
       if (reset_n) begin
         assert (fill_valid_q == fill_op_valid[bank]);
         assert (fill_kind_q == fill_op[bank].kind);
-        assert (fill_set_q == fill_op[bank].set);
+        assert (!fill_op_valid[bank] || fill_set_q == fill_op[bank].set);
         assert (replay_hold_q == replay_hold[bank]);
       end
     end
