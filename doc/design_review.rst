@@ -348,6 +348,31 @@ The clock tree built from the floorplan and the five RTL freeze changes were rev
      - CI floorplan check (``make floorplan`` on the frozen outline places the array from y = 93.34 um)
 
 
+Review of the grant loop changes
+--------------------------------
+
+The four changes to the grant loop (the skid buffer as a two-place ring, the grant as the last select, the arbiters' registered fill presentation and the banks' store-pending bit) were reviewed by a reviewer who had only the requirements and the changed specification. The reviewer worked cycle-by-cycle cases through the text and could not see the RTL. Both findings were settled against the RTL, which already follows each fix, and the wording was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R6-1
+     - The change said that ``port_ok`` no longer carries the replay hold, and the arbiter's copy comes from the miss unit, which cannot see a flagged message in a bank's outbound queue. With three stores missing on bank 0 behind a stalled memory request queue, the third flagged at its line's tag write, a later load of that line issues at once, hits the new tag and returns the fill data instead of the flagged store's.
+     - serious (as worded)
+     - The bank's flagged-message term stays in ``port_ok``, and only the miss unit's part of the hold moves to the arbiter's copy, as the RTL does. The bank asserts that no new port request issues while a flagged message waits in its outbound queue.
+     - bench ``test=misses`` and every other bench run with the bank's assertion; the reviewer's directed case (three stores, the memory request queue held full) is not in the bench
+   * - R6-2
+     - A core reset would set the port's head select copies to zero, while the select formed from ``replay_held`` and the read pointer names place 0, so an equality written from the interface text fails in every reset cycle.
+     - minor
+     - The copies reset to place 0, as the RTL does, and the specification says so. The port asserts the equality in every cycle out of reset.
+     - bench ``test=resets`` with the port's assertions
+
 Mutant analysis
 ---------------
 
