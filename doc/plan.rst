@@ -314,7 +314,7 @@ Every transfer at the ports keeps its cycle, except the first after a reset, whi
 - The skid buffer is a ring of two places with a write pointer, a read pointer and a count. A place is written only by an accept while the write pointer names it, so its gate enable holds no grant, and a request accepted into an empty buffer is in the place that the read pointer names at the accepting edge. A grant of the skid buffer moves the read pointer and lowers the count, and no request moves between the places.
 - The port's head is an AND-OR select of the replay slot and the two places. Its one-hot select (replay slot, place 0, place 1) is held in registers that are loaded from the port's next ``replay_held`` and read pointer, so the select is ready at the edge and the grant does not reach the head's 115 bits.
 - In the port, ``used``, ``skid_count``, ``ready``, ``replay_held`` and its copies, the read pointer and the head select registers each take their next value from two values formed from registers and early inputs, one for a granted head and one for a head that waits, and ``head_grant`` picks between them as the last gate. The bank's ``credit_count`` is formed the same way, with ``credit_take`` as the last select.
-- Each bank's arbiter registers the fill operation's valid bit, kind and set and the bank's ``replay_hold`` at every edge, from the miss unit's state as it stands after that edge. The copies therefore equal the miss unit's outputs in every cycle, which an assertion checks, except that the set copy is taken from the line buffers' set registers as they stand before the edge and so equals the operation's set only while an operation is presented. A line buffer never loads at an edge after which its own sequencer presents, so the copy of a presented set is exact, and the fill input (``fill_valid``) stays out of the set copy and of the banks' store-pending compares (runs 17: -78.8 ps at placement from ``fill_valid`` to ``u_bank_7.buffer_match``). The tag read's qualification, the presented set hold, the fill grant, the replay hold on port heads and the kind and set issued to the bank use the copies, so the grant no longer waits for the sequencer's operation select. The fill's element, tag and data still come from the miss unit at once, because they go only to the issue register. The sequencer's next state carries the reset, so the copies hold in the first cycle after a reset as well.
+- Each bank's arbiter registers the fill operation's valid bit, kind and set and the bank's ``replay_hold`` at every edge, from the miss unit's state as it stands after that edge. The copies therefore equal the miss unit's outputs in every cycle, which an assertion checks, except that the set copy is taken from the line buffers' set registers as they stand before the edge and so equals the operation's set only while an operation is presented. A line buffer never loads at an edge after which its own sequencer presents, so the copy of a presented set is exact, and the fill input (``fill_valid``) stays out of the set copy and of the banks' store-pending compares (placement of 9d4611d with ideal clocks: -78.8 ps from ``fill_valid`` to ``u_bank_7.buffer_match``). The tag read's qualification, the presented set hold, the fill grant, the replay hold on port heads and the kind and set issued to the bank use the copies, so the grant no longer waits for the sequencer's operation select. The fill's element, tag and data still come from the miss unit at once, because they go only to the issue register. The sequencer's next state carries the reset, so the copies hold in the first cycle after a reset as well.
 - The miss unit's part of the replay hold on port heads (a replay ready, released or flagged on the miss bus) is applied in the arbiter from its copy, and ``port_ok`` no longer carries it. The bank's own part, a flagged message in its outbound queue, stays in ``port_ok``, because the miss unit cannot see that queue. The round robin over all port heads (``any_grant``) takes its requests without the presented set hold, because it is used only in a cycle without a presented tag read, when that hold is zero.
 - Each bank forms the store-pending bit for the fill's set itself. The set compares of the lookup stage and of each store buffer entry are registered against the fill's next set, and only the store in the issue stage is compared at once, with the arbiter's copy of the set. An assertion checks that the bit equals the bit of the fill's set among all sets with a store in flight or buffered.
 - Each bank registers its own copy of the tag walk's next state (``walk_valid``, ``walk_set``), equal to the walk flops of ``vc_slice`` in every cycle.
