@@ -62,14 +62,8 @@ module vc_port
   assign replay_ready = !replay_held;
   assign replay_take = replay_valid && !replay_held;
 
-  always_comb begin
-    replay_held_next = replay_held;
-    if (replay_take) begin
-      replay_held_next = 1'b1;
-    end else if (head_grant && replay_held) begin
-      replay_held_next = 1'b0;
-    end
-  end
+  // the grant is the last select of every register that it changes
+  assign replay_held_next = head_grant ? replay_take : replay_valid || replay_held;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -106,68 +100,67 @@ module vc_port
     replay_bank <= bank_of(line_of(replay.address));
   end
 
-  // request skid buffer
+  // request skid buffer, a ring of two places
   logic [1:0] skid_count;
   logic [1:0] skid_count_next;
+  logic [1:0] count_stay;
+  logic [1:0] count_pop;
   logic       ready;
-  request_t   skid_head;
-  logic [2:0] skid_head_bank;
-  request_t   skid_tail;
-  logic [2:0] skid_tail_bank;
+  logic       ready_next;
+  logic       write_pointer;
+  logic       read_pointer;
+  logic       read_pointer_next;
+  request_t   place [2];
+  logic [2:0] place_bank [2];
   logic [2:0] req_bank;
   logic       accept;
   logic       skid_pop;
-  logic       skid_head_load;
-  logic       skid_head_clk;
-  logic       skid_tail_clk;
 
   assign req_ready = gate_n && ready;
   assign accept = req_valid && req_ready;
   assign req_bank = bank_of(line_of(req_payload.address));
   assign skid_pop = head_grant && !replay_held;
-  assign skid_head_load = skid_count == 2'd2 ? skid_pop : accept && (skid_count == 2'd0 || skid_pop);
-  assign skid_count_next = skid_count + 2'(accept) - 2'(skid_pop);
+  assign count_stay = skid_count + 2'(accept);
+  assign count_pop = count_stay - 2'(!replay_held);
+  assign skid_count_next = head_grant ? count_pop : count_stay;
+  assign ready_next = head_grant ? accept_next_enable && count_pop != 2'd2 : accept_next_enable && count_stay != 2'd2;
+  assign read_pointer_next = head_grant ? read_pointer ^ !replay_held : read_pointer;
 
   // ready is registered from the next count, so the port is driven by a flop and its gate
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       skid_count <= 2'd0;
       ready <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      ready <= accept_next_enable && skid_count_next != 2'd2;
+      ready <= ready_next;
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= read_pointer_next;
     end
   end
 
-  // the grant stays in the head's gate enable, because the gate sits at its registers while a
-  // load or hold select would fan the grant out to every bit of the head
-  vc_clock_gate u_skid_head_gate (
-    .clk         (clk),
-    .enable      (skid_head_load),
-    .test_enable (test_enable),
-    .gated_clk   (skid_head_clk)
-  );
+  // a place is written only by an accept, so the grant never reaches its gate
+  for (genvar k = 0; k < 2; k++) begin : g_place
+    logic       place_clk;
+    request_t   request;
+    logic [2:0] bank;
 
-  vc_clock_gate u_skid_tail_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (test_enable),
-    .gated_clk   (skid_tail_clk)
-  );
+    vc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && write_pointer == 1'(k)),
+      .test_enable (test_enable),
+      .gated_clk   (place_clk)
+    );
 
-  always_ff @(posedge skid_head_clk) begin
-    if (skid_count == 2'd2) begin
-      skid_head <= skid_tail;
-      skid_head_bank <= skid_tail_bank;
-    end else begin
-      skid_head <= req_payload;
-      skid_head_bank <= req_bank;
+    always_ff @(posedge place_clk) begin
+      request <= req_payload;
+      bank <= req_bank;
     end
-  end
 
-  always_ff @(posedge skid_tail_clk) begin
-    skid_tail <= req_payload;
-    skid_tail_bank <= req_bank;
+    assign place[k] = request;
+    assign place_bank[k] = bank;
   end
 
   // head to the request crossbar
@@ -177,44 +170,64 @@ module vc_port
   assign credit_free = used < 3'd6;
   assign skid_valid = skid_count != 2'd0 && credit_free;
 
-  // two copies of replay_held for the head mux, each selecting about half of its 115 bits
+  // one-hot head select (replay slot, place 0, place 1), one copy for each half of the head
   localparam int WIDTH = $bits(request_t);
   localparam int HALF = WIDTH / 2;
 
-  (* keep *) logic head_select_low;
-  (* keep *) logic head_select_high;
+  logic [2:0] select_stay;
+  logic [2:0] select_grant;
+  logic [2:0] head_select_next;
+  logic       pointer_grant;
+
+  (* keep *) logic [2:0] head_select_low;
+  (* keep *) logic [2:0] head_select_high;
+
+  assign select_stay = replay_valid || replay_held ? 3'b001 : {read_pointer, !read_pointer, 1'b0};
+  assign pointer_grant = read_pointer ^ !replay_held;
+  assign select_grant = replay_take ? 3'b001 : {pointer_grant, !pointer_grant, 1'b0};
+  assign head_select_next = head_grant ? select_grant : select_stay;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head_select_low <= 1'b0;
-      head_select_high <= 1'b0;
+      head_select_low <= 3'b010;
+      head_select_high <= 3'b010;
     end else begin
-      head_select_low <= replay_held_next;
-      head_select_high <= replay_held_next;
+      head_select_low <= head_select_next;
+      head_select_high <= head_select_next;
     end
   end
 
-  assign head[HALF-1:0] = head_select_low ? replay_request[HALF-1:0] : skid_head[HALF-1:0];
-  assign head[WIDTH-1:HALF] = head_select_high ? replay_request[WIDTH-1:HALF] : skid_head[WIDTH-1:HALF];
-  assign head_bank = head_select_high ? replay_bank : skid_head_bank;
+  always_comb begin
+    head[HALF-1:0] = ({HALF{head_select_low[0]}} & replay_request[HALF-1:0])
+                     | ({HALF{head_select_low[1]}} & place[0][HALF-1:0])
+                     | ({HALF{head_select_low[2]}} & place[1][HALF-1:0]);
+    head[WIDTH-1:HALF] = ({(WIDTH-HALF){head_select_high[0]}} & replay_request[WIDTH-1:HALF])
+                         | ({(WIDTH-HALF){head_select_high[1]}} & place[0][WIDTH-1:HALF])
+                         | ({(WIDTH-HALF){head_select_high[2]}} & place[1][WIDTH-1:HALF]);
+    head_bank = ({3{head_select_high[0]}} & replay_bank)
+                | ({3{head_select_high[1]}} & place_bank[0])
+                | ({3{head_select_high[2]}} & place_bank[1]);
+  end
 
   // response credits
-  logic reserve;
-  logic forward_take;
-  logic credit_release;
-  logic rsp_pop;
+  logic [2:0] used_stay;
+  logic [2:0] used_grant;
+  logic       forward_take;
+  logic       credit_release;
+  logic       rsp_pop;
 
-  assign reserve = head_grant && !replay_held;
   assign forward_room = used != 3'd7;
   assign forward_take = forward_valid && forward_port == 2'(INDEX) && forward_room;
   assign credit_release = credit_return_valid && credit_return_port == 2'(INDEX);
   assign rsp_pop = rsp_valid && rsp_ready;
+  assign used_stay = used + 3'(forward_take) - 3'(rsp_pop) - 3'(credit_release);
+  assign used_grant = used_stay + 3'(!replay_held);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       used <= 3'd0;
     end else begin
-      used <= used + 3'(reserve) + 3'(forward_take) - 3'(rsp_pop) - 3'(credit_release);
+      used <= head_grant ? used_grant : used_stay;
     end
   end
 
@@ -322,8 +335,12 @@ module vc_port
       assert (4'(queue_count) + 4'(queue_result) + 4'(queue_forward) - 4'(head_from_queue) <= 4'(QUEUE_DEPTH));
       assert (!head_grant || replay_held || skid_valid);
       assert (head_replay == {BANKS{replay_held}});
-      assert (head_select_low == replay_held);
-      assert (head_select_high == replay_held);
+      assert (skid_count != 2'd3);
+      assert (write_pointer == (read_pointer ^ skid_count[0]));
+      assert (head_select_low == {!replay_held && read_pointer, !replay_held && !read_pointer, replay_held});
+      assert (head_select_high == head_select_low);
+      assert (skid_count_next == skid_count + 2'(accept) - 2'(skid_pop));
+      assert (read_pointer_next == (read_pointer ^ skid_pop));
     end
   end
 

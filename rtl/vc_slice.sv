@@ -205,10 +205,14 @@ module vc_slice #(
   logic     [BANKS-1:0]           store_ok;
   logic     [BANKS-1:0]           hold_valid;
   logic     [BANKS-1:0][4:0]      hold_set;
-  logic     [BANKS-1:0][SETS-1:0] store_pending_sets;
+  logic     [BANKS-1:0]           store_pending_fill;
   logic     [BANKS-1:0]           fill_op_valid;
   fill_op_t [BANKS-1:0]           fill_op;
   logic     [BANKS-1:0]           fill_op_grant;
+  logic     [BANKS-1:0]           fill_op_valid_next;
+  fill_kind_t [BANKS-1:0]         fill_kind_next;
+  logic     [BANKS-1:0][4:0]      fill_set_next;
+  logic     [BANKS-1:0]           replay_hold_next;
   logic     [BANKS-1:0]           issue_valid;
   logic     [BANKS-1:0][1:0]      issue_port;
   logic     [BANKS-1:0]           issue_replay;
@@ -230,10 +234,14 @@ module vc_slice #(
     .store_ok           (store_ok),
     .hold_valid         (hold_valid),
     .hold_set           (hold_set),
-    .store_pending_sets (store_pending_sets),
+    .store_pending_fill (store_pending_fill),
     .fill_op_valid      (fill_op_valid),
     .fill_op            (fill_op),
     .fill_op_grant      (fill_op_grant),
+    .fill_op_valid_next (fill_op_valid_next),
+    .fill_kind_next     (fill_kind_next),
+    .fill_set_next      (fill_set_next),
+    .replay_hold_next   (replay_hold_next),
     .issue_valid        (issue_valid),
     .issue_port         (issue_port),
     .issue_replay       (issue_replay),
@@ -274,8 +282,8 @@ module vc_slice #(
     .store_ok           (store_ok[0]),
     .hold_valid         (hold_valid[0]),
     .hold_set           (hold_set[0]),
-    .store_pending_sets (store_pending_sets[0]),
-    .replay_hold        (replay_hold[0]),
+    .fill_set_next      (fill_set_next[0]),
+    .store_pending_fill (store_pending_fill[0]),
     .result_valid       (result_valid[0]),
     .result_port        (result_port[0]),
     .result             (result[0]),
@@ -308,8 +316,8 @@ module vc_slice #(
     .store_ok           (store_ok[1]),
     .hold_valid         (hold_valid[1]),
     .hold_set           (hold_set[1]),
-    .store_pending_sets (store_pending_sets[1]),
-    .replay_hold        (replay_hold[1]),
+    .fill_set_next      (fill_set_next[1]),
+    .store_pending_fill (store_pending_fill[1]),
     .result_valid       (result_valid[1]),
     .result_port        (result_port[1]),
     .result             (result[1]),
@@ -342,8 +350,8 @@ module vc_slice #(
     .store_ok           (store_ok[2]),
     .hold_valid         (hold_valid[2]),
     .hold_set           (hold_set[2]),
-    .store_pending_sets (store_pending_sets[2]),
-    .replay_hold        (replay_hold[2]),
+    .fill_set_next      (fill_set_next[2]),
+    .store_pending_fill (store_pending_fill[2]),
     .result_valid       (result_valid[2]),
     .result_port        (result_port[2]),
     .result             (result[2]),
@@ -376,8 +384,8 @@ module vc_slice #(
     .store_ok           (store_ok[3]),
     .hold_valid         (hold_valid[3]),
     .hold_set           (hold_set[3]),
-    .store_pending_sets (store_pending_sets[3]),
-    .replay_hold        (replay_hold[3]),
+    .fill_set_next      (fill_set_next[3]),
+    .store_pending_fill (store_pending_fill[3]),
     .result_valid       (result_valid[3]),
     .result_port        (result_port[3]),
     .result             (result[3]),
@@ -410,8 +418,8 @@ module vc_slice #(
     .store_ok           (store_ok[4]),
     .hold_valid         (hold_valid[4]),
     .hold_set           (hold_set[4]),
-    .store_pending_sets (store_pending_sets[4]),
-    .replay_hold        (replay_hold[4]),
+    .fill_set_next      (fill_set_next[4]),
+    .store_pending_fill (store_pending_fill[4]),
     .result_valid       (result_valid[4]),
     .result_port        (result_port[4]),
     .result             (result[4]),
@@ -444,8 +452,8 @@ module vc_slice #(
     .store_ok           (store_ok[5]),
     .hold_valid         (hold_valid[5]),
     .hold_set           (hold_set[5]),
-    .store_pending_sets (store_pending_sets[5]),
-    .replay_hold        (replay_hold[5]),
+    .fill_set_next      (fill_set_next[5]),
+    .store_pending_fill (store_pending_fill[5]),
     .result_valid       (result_valid[5]),
     .result_port        (result_port[5]),
     .result             (result[5]),
@@ -478,8 +486,8 @@ module vc_slice #(
     .store_ok           (store_ok[6]),
     .hold_valid         (hold_valid[6]),
     .hold_set           (hold_set[6]),
-    .store_pending_sets (store_pending_sets[6]),
-    .replay_hold        (replay_hold[6]),
+    .fill_set_next      (fill_set_next[6]),
+    .store_pending_fill (store_pending_fill[6]),
     .result_valid       (result_valid[6]),
     .result_port        (result_port[6]),
     .result             (result[6]),
@@ -512,8 +520,8 @@ module vc_slice #(
     .store_ok           (store_ok[7]),
     .hold_valid         (hold_valid[7]),
     .hold_set           (hold_set[7]),
-    .store_pending_sets (store_pending_sets[7]),
-    .replay_hold        (replay_hold[7]),
+    .fill_set_next      (fill_set_next[7]),
+    .store_pending_fill (store_pending_fill[7]),
     .result_valid       (result_valid[7]),
     .result_port        (result_port[7]),
     .result             (result[7]),
@@ -563,7 +571,11 @@ module vc_slice #(
     .fill_op_valid       (fill_op_valid),
     .fill_op             (fill_op),
     .fill_op_grant       (fill_op_grant),
+    .fill_op_valid_next  (fill_op_valid_next),
+    .fill_kind_next      (fill_kind_next),
+    .fill_set_next       (fill_set_next),
     .replay_hold         (replay_hold),
+    .replay_hold_next    (replay_hold_next),
     .replay_valid        (replay_valid),
     .replay              (replay),
     .replay_ready        (replay_ready),
