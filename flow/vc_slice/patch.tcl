@@ -88,7 +88,53 @@ set case_held [get_ports {scan_en test_mode}]
 set small_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
 set_dont_use $small_buffers
 unset_case_analysis $case_held
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
+
+# A load pin still over the slew limit, less the margin, on a long net takes
+# a buffer half way from its driver: repair_design judges a net that it has
+# not changed on its extraction but a changed one on the estimate, which is
+# under a long wire on the lower layers (runs 16: wire1166/A at 390.3 ps at
+# SS, 90 um from its driver over 7.9 kohm).
+# the cell libraries' max_transition
+set max_slew_ps 320
+set long_wire_buffer BUFx12f_ASAP7_75t_R
+set slew_bound [expr {0.8 * $max_slew_ps}]
+set long_wire_buffers 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] - dx dy
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) < 40000} {
+      continue
+    }
+    set pin [get_pins [$iterm getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_bound} {
+      continue
+    }
+    set x [expr {($lx + $dx) / 2000.0}]
+    set y [expr {($ly + $dy) / 2000.0}]
+    puts [format "long wire %s: %.1f ps, %.1f um from its driver, buffer at %.1f %.1f" [get_full_name $pin] $slew [expr {(abs($lx - $dx) + abs($ly - $dy)) / 1000.0}] $x $y]
+    insert_buffer -buffer_cell $long_wire_buffer -load_pins $pin -location [list $x $y] -buffer_name patch_wire_$long_wire_buffers
+    incr long_wire_buffers
+  }
+}
+puts "$long_wire_buffers long-wire buffers"
 set_case_analysis 0 $case_held
 unset_dont_use $small_buffers
 
@@ -140,6 +186,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set upsized 0
+set upsized_drivers {}
 dict for {name worst} $drivers {
   set driver [$block findInst $name]
   set master [[$driver getMaster] getName]
@@ -156,12 +203,35 @@ dict for {name worst} $drivers {
   set larger [lindex $ladder [expr {$index + 1}]]
   puts "clock driver $name: [format %.1f $worst] ps at TT, $master to $larger"
   $driver swapMaster [$db findMaster $larger]
+  lappend upsized_drivers $driver [$driver getLocation]
   incr upsized
 }
 foreach entry [lrange [lsort -real -decreasing -index 0 $leaf_slews] 0 4] {
   puts [format "clock slew at TT before upsizing %.1f ps at %s" {*}$entry]
 }
 puts "$upsized clock drivers upsized"
+
+# A wider driver is legalized with the cells beside it free to move, so that
+# it stays at its registers (runs 16: ICGx8DC gates moved 11 to 13 um with
+# every other cell held, and a gate's far register read 65.6 ps at TT).
+set neighbours 0
+foreach {driver -} $upsized_drivers {
+  set box [$driver getBBox]
+  set x0 [expr {[$box xMin] - 3000}]
+  set x1 [expr {[$box xMax] + 3000}]
+  set y0 [expr {[$box yMin] - 300}]
+  set y1 [expr {[$box yMax] + 300}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1
+        && [$inst getPlacementStatus] eq "LOCKED" && [lsearch -exact $held $inst] < 0} {
+      $inst setPlacementStatus PLACED
+      incr neighbours
+    }
+  }
+  $driver setPlacementStatus PLACED
+}
+puts "$neighbours cells beside the upsized clock drivers free to move"
 
 # hold on the extracted wires, with a margin for the detailed route below
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
@@ -180,6 +250,11 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
+}
+foreach {driver location} $upsized_drivers {
+  lassign $location x0 y0
+  lassign [$driver getLocation] x1 y1
+  puts [format "clock driver %s moved %.2f um" [$driver getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]]
 }
 
 set changed [dict create]
