@@ -138,6 +138,29 @@ puts "$long_wire_buffers long-wire buffers"
 set_case_analysis 0 $case_held
 unset_dont_use $small_buffers
 
+# An input port buffer on a failing setup path takes a strong buffer of the
+# fast flavour: the ECO stage's BUFx2 at the pin drives the whole wire to
+# the logic (runs 17: port_buffer_82 from rsp0_ready drives 29.3 fF with
+# 108.7 ps and 238.5 ps of slew at SS on the worst path, -137.3 ps).
+set port_buffer_fast BUFx6f_ASAP7_75t_SL
+set upsized_drivers {}
+set port_buffers_sized 0
+foreach inst $held {
+  if {![string match port_buffer_* [$inst getName]]} {
+    continue
+  }
+  set output [get_pins [$inst getName]/Y]
+  set slack [get_property $output slack_max]
+  if {$slack >= 0} {
+    continue
+  }
+  puts [format "port buffer %s: %.1f ps, %s to %s" [$inst getName] $slack [[$inst getMaster] getName] $port_buffer_fast]
+  $inst swapMaster [$db findMaster $port_buffer_fast]
+  lappend upsized_drivers $inst [$inst getLocation]
+  incr port_buffers_sized
+}
+puts "$port_buffers_sized port buffers sized"
+
 # Setup by threshold swaps alone. A swap between flavours keeps the cell's
 # outline and pins, so the wires stay as they are.
 foreach inst $held {
@@ -186,7 +209,6 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set upsized 0
-set upsized_drivers {}
 dict for {name worst} $drivers {
   set driver [$block findInst $name]
   set master [[$driver getMaster] getName]
@@ -212,7 +234,7 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $leaf_slews] 0 4] {
 puts "$upsized clock drivers upsized"
 
 # A wider driver is legalized with the cells beside it free to move, so that
-# it stays at its registers (runs 16: ICGx8DC gates moved 11 to 13 um with
+# it stays at its registers or its pin (runs 16: ICGx8DC gates moved 11 to 13 um with
 # every other cell held, and a gate's far register read 65.6 ps at TT).
 set neighbours 0
 foreach {driver -} $upsized_drivers {
@@ -231,7 +253,7 @@ foreach {driver -} $upsized_drivers {
   }
   $driver setPlacementStatus PLACED
 }
-puts "$neighbours cells beside the upsized clock drivers free to move"
+puts "$neighbours cells beside the upsized drivers free to move"
 
 # hold on the extracted wires, with a margin for the detailed route below
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
@@ -254,7 +276,7 @@ foreach inst [$block getInsts] {
 foreach {driver location} $upsized_drivers {
   lassign $location x0 y0
   lassign [$driver getLocation] x1 y1
-  puts [format "clock driver %s moved %.2f um" [$driver getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]]
+  puts [format "driver %s moved %.2f um" [$driver getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]]
 }
 
 set changed [dict create]
