@@ -88,13 +88,14 @@ set case_held [get_ports {scan_en test_mode}]
 set small_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
 set_dont_use $small_buffers
 unset_case_analysis $case_held
-repair_design -slew_margin 20 -cap_margin 10
 
-# A load pin still over the slew limit, less the margin, on a long net takes
-# a buffer half way from its driver: repair_design judges a net that it has
-# not changed on its extraction but a changed one on the estimate, which is
-# under a long wire on the lower layers (runs 16: wire1166/A at 390.3 ps at
-# SS, 90 um from its driver over 7.9 kohm).
+# The load pins of a net that are more than 40 um from its driver and over
+# the slew limit less the margin take one buffer, half way from the driver
+# to their centre, before repair_design: repair_design judges a net that it
+# changes on the estimate, which is under a long wire on the lower layers
+# (runs 16: wire1166/A at 390.3 ps at SS, 90 um and 7.9 kohm from its
+# driver), and a buffer for each far pin loads a net with many (runs 17: 47
+# test-enable pins over the limit behind the extra inputs).
 # the cell libraries' max_transition
 set max_slew_ps 320
 set long_wire_buffer BUFx12f_ASAP7_75t_R
@@ -114,6 +115,10 @@ foreach net [$block getNets] {
     continue
   }
   lassign [$driver getAvgXY] - dx dy
+  set far {}
+  set sx 0
+  set sy 0
+  set worst 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -127,14 +132,22 @@ foreach net [$block getNets] {
     if {$slew <= $slew_bound} {
       continue
     }
-    set x [expr {($lx + $dx) / 2000.0}]
-    set y [expr {($ly + $dy) / 2000.0}]
-    puts [format "long wire %s: %.1f ps, %.1f um from its driver, buffer at %.1f %.1f" [get_full_name $pin] $slew [expr {(abs($lx - $dx) + abs($ly - $dy)) / 1000.0}] $x $y]
-    insert_buffer -buffer_cell $long_wire_buffer -load_pins $pin -location [list $x $y] -buffer_name patch_wire_$long_wire_buffers
-    incr long_wire_buffers
+    lappend far $pin
+    incr sx $lx
+    incr sy $ly
+    set worst [expr {max($worst, $slew)}]
   }
+  if {$far eq {}} {
+    continue
+  }
+  set x [expr {($sx / [llength $far] + $dx) / 2000.0}]
+  set y [expr {($sy / [llength $far] + $dy) / 2000.0}]
+  puts [format "long wire %s: %d far pins, worst %.1f ps, buffer at %.1f %.1f" [$net getName] [llength $far] $worst $x $y]
+  insert_buffer -buffer_cell $long_wire_buffer -load_pins $far -location [list $x $y] -buffer_name patch_wire_$long_wire_buffers
+  incr long_wire_buffers
 }
 puts "$long_wire_buffers long-wire buffers"
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 $case_held
 unset_dont_use $small_buffers
 
