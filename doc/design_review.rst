@@ -424,7 +424,9 @@ C-1   routing: adjustments lowered to hide overflow, 82,534 detailed   closed by
 C-2   clock tree: latency 335 to 639 ps at SS, gates two to four       open: the tree of the specification holds latency (378.3 ps against 420),
       buffers above their registers (runs 07)                          port skew (34.2 ps against 47) and slew (59.1 ps at TT against 60) in
                                                                        runs 11 and runs 12, but not the 60 ps skew budget (73.6 ps at SS);
-                                                                       three attempts did not close it (runs 11, runs 12)
+                                                                       three attempts did not close it (runs 11, runs 12); sign-off's clock
+                                                                       slew 57.2 ps at TT and port skew 25.4 ps in runs 17, where the own
+                                                                       skew reads 97.0 ps with the grant loop RTL
 C-3   power grid: 12.5% and 14.0% static drop (runs 07)                closed by runs 09: sign-off ir 1.98% on VDD and 1.84% on VSS, sensor pins
                                                                        0.48% and 0.38%
 C-4   data paths: 2,052 endpoints failing after the launch-to-capture  open: the RTL freeze changes are all made; setup repair after the tree
@@ -433,17 +435,24 @@ C-4   data paths: 2,052 endpoints failing after the launch-to-capture  open: the
                                                                        (TNS -230 ns, -155.3 ns and -149.2 ns), none at TT or FF; a second ECO
                                                                        round did not keep its gain (runs 13); the worst paths run from the
                                                                        miss unit's state through 30 cells and more to the ports' credit
-                                                                       counts and skid-head clock-gate enables, which needs an RTL change
+                                                                       counts and skid-head clock-gate enables, which needs an RTL change;
+                                                                       the grant loop RTL (dc06b0e) and the patch stage's swaps took sign-off
+                                                                       to -174.4 ps (runs 16) and -105.8 ps on 1,479 endpoints, TNS -31.2 ns
+                                                                       (runs 17), worst now the port heads' compare into ``replay_hold_q``
 C-5   hold: -124.1 ps at FF (runs 07)                                  open: sign-off hold at FF reads -8.5 ps in runs 11, -37.7 ps in runs 12
                                                                        after the ECO stage's full reroute, -11.8 ps on one scan path in runs 13,
                                                                        -9.2 ps on five in runs 14 and -5.3 ps on 11 endpoints in runs 15; a 25
                                                                        ps ECO margin stopped with RSZ-0060 (runs 14); the shift constraints drop
-                                                                       the 249 core-to-ring D-pin checks since runs 12
+                                                                       the 249 core-to-ring D-pin checks since runs 12; met at sign-off in
+                                                                       runs 16 and runs 17 (+6.8 ps at FF) with the patch stage's hold repair
 C-6   electrical: 3,499 slew and 100 capacitance pins over at SS (runs open: 95 slew pins and no capacitance pin over at SS in runs 15 (106 in
       07)                                                              runs 14), with the correlated wire model and the ECO repair 20% inside
                                                                        the limits (639 and 2 in runs 13, 708 and 6 in runs 12, 776 and 9 in runs
                                                                        11); the worst are the test enables of bank 5's entry clock gates on one
-                                                                       repair buffer after the reroute; ``port_buffers`` passes since runs 12
+                                                                       repair buffer after the reroute; ``port_buffers`` passes since runs 12;
+                                                                       2 at SS in runs 16; 44 in runs 17, from the patch stage's per-pin
+                                                                       long-wire buffers, which bbb4dea replaces (2 in its final stage's
+                                                                       report on the ECO database of runs 17, not signed off)
 C-7   crossings: each synchronizer's first stage fed two flops         closed by runs 09: the crossings check of sign-off passes
 C-8   sensor keep-out: an M5 wire crossed the halo (runs 07)           closed by runs 09: routing obstructions cover the halo on M1 to M5, and
                                                                        the targets check of the routed design passes ``sensor_routing``

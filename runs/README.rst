@@ -236,3 +236,23 @@ Each row is one run of the flow or of sign-off that decided something. ``runs/si
      - 0
      - 30,642
      - 16_patch_stage.rst
+   * - grant loop RTL merged; route, ECO and patch stages (per-pin long-wire buffers, slew margin 20%, upsized clock gates legalized with their neighbours free) and whole sign-off (SIGNOFF FAIL, 24 passed; clocks only on its stale pending row)
+     - dc06b0e with the patch stage of 58bcc76
+     - sign-off
+     - -42.7 (placement, ideal clocks); -111.4 (clock stage); -130.9 (routed, extracted); -105.8 (final); -105.8 (signoff, SS)
+     - -40,621 (clock stage); -54,500 (routed, extracted); -29,933 (final); -31,180 (signoff)
+     - met
+     - none
+     - 0
+     - 30,511
+     - 17_grant_loop_rebuild.rst
+   * - patch stage of bbb4dea (grouped long-wire buffers before the slew repair, port buffers sized) on the ECO database of runs 17, to the final stage only
+     - bbb4dea
+     - final stage
+     - -84.2 (swaps, estimate); -99.0 (final)
+     - -9,963 (swaps, estimate); -18,343 (final)
+     - +3.8 (FF, final)
+     - none
+     - 0
+     - n/a
+     - 17_grant_loop_rebuild.rst

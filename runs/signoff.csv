@@ -8,16 +8,16 @@ vc_slice,bench_misses_in_window,0
 vc_slice,bench_store_hits_per_cycle,1
 vc_slice,bench_window_end_ns,3889.6
 vc_slice,bench_window_start_ns,2922.3
-vc_slice,cell_area_um2,18567.4
+vc_slice,cell_area_um2,18435.8
 vc_slice,core_area_um2,49583.1
 vc_slice,die_area_um2,51581.1
 vc_slice,excepted_endpoints,810
 vc_slice,exceptions,18
-vc_slice,hold_slack_ns,0.004656
+vc_slice,hold_slack_ns,0.00684
 vc_slice,max_delays_ns,0.941
 vc_slice,period_ns,0.941
-vc_slice,power_mw,128.146
-vc_slice,setup_slack_ns,-0.174386
-vc_slice,synth_cells,107574
-vc_slice,timed_endpoints,96442
-vc_slice,wire_length_um,1.38287e+06
+vc_slice,power_mw,128.49
+vc_slice,setup_slack_ns,-0.105788
+vc_slice,synth_cells,105191
+vc_slice,timed_endpoints,97014
+vc_slice,wire_length_um,1.38656e+06

@@ -6,7 +6,7 @@ Silverton-VC is one slice of the shared vector cache of an eight-core vector pro
 
 The picture is the routed design of runs/15, built by `make signoff` from a clean checkout (make picture), drawn from the GDS with the signal layers only: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 black. The SRAM columns across the north carry M6 and M7 over them, the four logic channels between the columns hold the bank logic, and the sensor is the clear block in the crossbar band. `doc/placement.png` shows the placement of runs/09 by unit: SRAMs blue, banks green, miss unit orange, ports and crossbars yellow, ring node and counters magenta, the rest grey.
 
-The design is **not signed off**. The last whole `signoff run` is that of runs/16: the stages of runs/15 (a clean checkout of ddd025d) through the ECO stage, then the patch stage, the final stage, the GDS and `make signoff`. It ended SIGNOFF OPEN: every check passed or had nothing to judge except slack, electrical and clocks, which fail only on their `signoff/pending` rows. Setup misses by 174.4 ps at SS on 1,302 endpoints (TNS -61.8 ns), on the grant loop from the miss unit's sequencer through the arbiters to the ports' skid-head clock-gate enables, and meets at TT and FF. Hold is met. Electrical: 2 slew pins over at SS, 1 at TT and 9 at FF, none over capacitance. Clocks: 2 register clock pins reach 65.6 ps of slew at TT against 60. DRC is clean, and equiv, lvs, grid, ir, power, crossings, routing, bench, coverage, mutants and gatesim pass. The figures below that name runs/15 were not measured again in runs/16. An RTL change to the grant loop is on the branch `closure-cone-a` (runs/16_patch_stage.rst names its clock-stage figures); it is not on main and has not been routed or signed off.
+The design is **not signed off**. The last whole `signoff run` is that of runs/17: the grant loop RTL (merged at dc06b0e) built from synthesis through the clock stage on its branch, then the route, ECO, patch, final and GDS stages and `make signoff` in a clone of dc06b0e with the patch stage of 58bcc76. It ended SIGNOFF FAIL with 24 checks passing: clocks failed only on its pending row for the clock slew at TT, which nothing failed under (57.2 ps against 60), so the row is removed; slack and electrical are open on their rows. Setup misses by 105.8 ps at SS on 1,479 of 48,003 endpoints (TNS -31.2 ns), from a port's head select through the miss unit's compare of the port heads to the arbiters' registered `replay_hold` copy, and meets at TT and FF. Hold is met. Electrical: 44 slew pins over at SS, 41 at TT and 43 at FF, the miss unit's beat-gate test enables, which that patch stage's long-wire buffers loaded; none over capacitance. Clocks: slew 57.2 ps at TT, port registers within 25.4 ps at SS. DRC is clean, and equiv, lvs, grid, ir, power, crossings, routing, bench, coverage, mutants and gatesim pass. The project's clock report on the clock stage of runs/17 misses its skew budget by more than before (97.0 ps at SS against 60). The patch stage on main (bbb4dea) gives a net's far pins one long-wire buffer before its slew repair and sizes the input port buffers on failing paths; it has been run on the ECO database of runs/17 as far as its global route only. The figures below that name runs/15 or runs/16 were not measured again in runs/17.
 
 From the clock stage on, signal wires are estimated at 0.203 fF/um and 36.8 ohm/um, as runs/13's routed extraction gave against the placement estimate (runs/14), and the ECO stage repairs slew and capacitance to 20% inside their limits. Setup at SS reads -168.7 ps at the clock stage, -221.9 ps on the routed extraction and -151.3 ps on the ECO repair's estimate, which the ECO stage's reroute of every net gives back (-204.9 ps at the final stage). runs/15 built the same stages as runs/14 from the same inputs: the figures are equal through the clock stage and differ by some picoseconds from global route on.
 
@@ -16,9 +16,9 @@ The RTL is frozen as of commit 3411c22. A later change needs a reason from a rep
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | sign-off: WNS -204.9 ps, 3,229 of 47,717 endpoints, TNS -149.2 ns, none at TT or FF; clock stage -168.7 ps (correlated wire model); routed and extracted -221.9 ps; ECO repair estimate -151.3 ps | runs/15 (ddd025d) |
-| hold at FF, 8 ps uncertainty | no negative slack | sign-off: -5.3 ps at FF on 11 endpoints, worst a scan path, in both modes; 2,939 hold cells at the tree and 1,014 in the ECO stage | runs/15 |
-| clock tree | 60 ps clock slew at TT, port registers within 47 ps | sign-off: slew 62.2 ps at TT on 2 of 22,196 pins, port registers within 30.8 ps, skew 76.2 ps; own report on the clock stage's database: skew 73.7 ps at SS against its 60 ps budget, latency 378.3 ps at SS, slew 58.0 ps at TT, port registers within 31.5 ps at SS | runs/15 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | sign-off: WNS -105.8 ps, 1,479 of 48,003 endpoints, TNS -31.2 ns, none at TT or FF; placement -42.7 ps with ideal clocks; clock stage -111.4 ps; routed and extracted -130.9 ps; patch stage's swaps -84.2 ps on their estimate | runs/17 (dc06b0e) |
+| hold at FF, 8 ps uncertainty | no negative slack | sign-off: met in both modes (+6.8 ps at FF); 941 hold cells in the ECO stage and 62 in the patch stage | runs/17 |
+| clock tree | 60 ps clock slew at TT, port registers within 47 ps | sign-off: slew 57.2 ps at TT, port registers within 25.4 ps at SS; own report on the clock stage's database: skew 97.0 ps at SS against its 60 ps budget, latency 397.6 ps at SS, slew 58.3 ps at TT, port registers within 27.3 ps at SS | runs/17 |
 | ring clock, asynchronous, 120 ps uncertainty | 4 ns | own report: skew 16.6 ps at SS, port registers within 4.1 ps | runs/15 |
 | port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; every output meets its budget at SS, the closest `fill_ready` by 4.1 ps; 1,524 endpoints whose worst path at SS starts at an input miss setup (`scripts/integration_figures.tcl`) | runs/15 |
 | hit latency | at most 6 cycles | 5 cycles | sign-off bench, runs/15 |
@@ -31,7 +31,7 @@ The RTL is frozen as of commit 3411c22. A later change needs a reason from a rep
 | size | about 50,000 placed cells | 107,574 synthesized at 16 entries, the smallest legal size | runs/01, runs/11 |
 | signals M1 to M7, grid M8 and M9 | | signals on M2 to M7, 1,384,069 um and 1,647,116 vias, no router violation in the route and ECO stages | runs/15 |
 | static IR drop | 3% per rail, 1% at the sensor pins | 1.98% on VDD and 1.85% on VSS; sensor pins 0.38% and 0.33% | runs/15 |
-| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, with slack, electrical and the clocks' slew at TT open on their pending rows; DRC and LVS pass | runs/15 |
+| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, clocks failing only on its stale pending row, slack and electrical open on their rows; DRC and LVS pass | runs/17 |
 
 Function checks of the sign-off run of runs/15: bench 16 of 16 items, coverage 100% of lines and branches, mutants pass (86.7% and 90.0% caught), gatesim 24 of 24, and the final netlist is proved equal to the synthesized one and to the RTL. The project's own checks on the same database: scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, targets 25 of 25 (SLVT 17.3%, sensor pins 0.38% and 0.33% of drop), and the clock report, which fails only its skew budget (73.7 ps against 60); every bad-input case is caught.
 
