@@ -74,7 +74,7 @@ The worst setup path runs from ``g_port[2].u_port.head_select_low[1]`` through t
 
 The slew misses are the per-pin long-wire buffers of the patch stage: each far pin of the miss unit's test-enable nets got its own BUFx12f after repair_design, so the nets carried up to six more inputs that no later step repaired. ``wire1166`` of runs 16 does not recur.
 
-The project's clock report on this run's clock-stage database reads skew 97.0 ps at SS over 22,017 sinks against its 60 ps budget (runs 15: 73.7 ps): the latest sinks are the miss unit's target registers (up to 397.6 ps), the earliest bank 0's result registers (300.6 ps); latency 397.6 ps against 420, port registers within 27.3 ps at SS, slew 58.3 ps at TT (``scripts/clock_report.tcl``, run by hand on ``build/vc_slice/cts``). In ``make signoff`` the own checks read: targets 25 of 25 (SLVT 18.0% of 117,707 cells, sensor pins 0.38% and 0.33% of drop), scan shift 16 of 16 chains (1,395 and 1,396 flops), the four-state reset simulation with every output known, and the clock report, which fails its skew budget only; the bad-input cases of the targets check printed their FAIL lines. The bad-input cases of scan and reset simulation were still running when this record was written, and their result is not given here.
+The project's clock report on this run's clock-stage database reads skew 97.0 ps at SS over 22,017 sinks against its 60 ps budget (runs 15: 73.7 ps): the latest sinks are the miss unit's target registers (up to 397.6 ps), the earliest bank 0's result registers (300.6 ps); latency 397.6 ps against 420, port registers within 27.3 ps at SS, slew 58.3 ps at TT (``scripts/clock_report.tcl``, run by hand on ``build/vc_slice/cts``). In ``make signoff`` the own checks read: targets 25 of 25 (SLVT 18.0% of 117,707 cells, sensor pins 0.38% and 0.33% of drop), scan shift 16 of 16 chains (1,395 and 1,396 flops), the four-state reset simulation with every output known, and the clock report, which fails its skew budget only; every bad-input case was caught. ``make signoff`` ended ``make signoff failed in: signoff-run check-clock``.
 
 The layout picture in the README (doc/layout.png) is drawn from this run's GDS by ``flow/vc_slice/picture.py``. Not run on this database: ``make views`` and the release run.
 
