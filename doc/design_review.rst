@@ -549,41 +549,26 @@ C-1   routing: adjustments lowered to hide overflow, 82,534 detailed   closed by
       routing violations after one iteration (runs 07)                 placement's estimate and global route, no overflow, detailed routing to
                                                                        zero violations in six iterations (runs 11: 41 min 52 s, 27.1 GB on 10
                                                                        threads)
-C-2   clock tree: latency 335 to 639 ps at SS, gates two to four       open: the tree of the specification holds latency (378.3 ps against 420),
-      buffers above their registers (runs 07)                          port skew (34.2 ps against 47) and slew (59.1 ps at TT against 60) in
-                                                                       runs 11 and runs 12, but not the 60 ps skew budget (73.6 ps at SS);
-                                                                       three attempts did not close it (runs 11, runs 12); sign-off's clock
-                                                                       slew 57.2 ps at TT and port skew 25.4 ps in runs 17, where the own
-                                                                       skew reads 97.0 ps with the grant loop RTL; on the clock stage of runs
-                                                                       19 (RTL of dfb1a59) the own report meets every item (skew 59.1 ps at
-                                                                       SS, latency 369.2 ps, slew 58.6 ps at TT, port skew 22.8 ps), and
-                                                                       sign-off's clocks check of runs 19 has not run yet
+C-2   clock tree: latency 335 to 639 ps at SS, gates two to four       closed by runs 19: on the clock stage's database the own report meets
+      buffers above their registers (runs 07)                          every item (skew 59.1 ps at SS against 60, latency 369.2 ps, slew 58.6 ps
+                                                                       at TT, port skew 22.8 ps), and sign-off's clocks check passes on the final
+                                                                       database (slew 54.6 ps at TT, port registers within 31.5 ps at SS); runs
+                                                                       11 to runs 17 missed the skew budget (73.6 to 97.0 ps)
 C-3   power grid: 12.5% and 14.0% static drop (runs 07)                closed by runs 09: sign-off ir 1.98% on VDD and 1.84% on VSS, sensor pins
                                                                        0.48% and 0.38%
-C-4   data paths: 2,052 endpoints failing after the launch-to-capture  open: the RTL freeze changes are all made; setup repair after the tree
-      difference was removed (runs 07)                                 since runs 12; sign-off setup at SS reads -345.3 ps in runs 11, -225.9 ps
-                                                                       in runs 12, -199.4 ps in runs 13 and runs 14 and -204.9 ps in runs 15
-                                                                       (TNS -230 ns, -155.3 ns and -149.2 ns), none at TT or FF; a second ECO
-                                                                       round did not keep its gain (runs 13); the worst paths run from the
-                                                                       miss unit's state through 30 cells and more to the ports' credit
-                                                                       counts and skid-head clock-gate enables, which needs an RTL change;
-                                                                       the grant loop RTL (dc06b0e) and the patch stage's swaps took sign-off
-                                                                       to -174.4 ps (runs 16) and -105.8 ps on 1,479 endpoints, TNS -31.2 ns
-                                                                       (runs 17), worst now the port heads' compare into ``replay_hold_q``
-C-5   hold: -124.1 ps at FF (runs 07)                                  open: sign-off hold at FF reads -8.5 ps in runs 11, -37.7 ps in runs 12
-                                                                       after the ECO stage's full reroute, -11.8 ps on one scan path in runs 13,
-                                                                       -9.2 ps on five in runs 14 and -5.3 ps on 11 endpoints in runs 15; a 25
-                                                                       ps ECO margin stopped with RSZ-0060 (runs 14); the shift constraints drop
-                                                                       the 249 core-to-ring D-pin checks since runs 12; met at sign-off in
-                                                                       runs 16 and runs 17 (+6.8 ps at FF) with the patch stage's hold repair
-C-6   electrical: 3,499 slew and 100 capacitance pins over at SS (runs open: 95 slew pins and no capacitance pin over at SS in runs 15 (106 in
-      07)                                                              runs 14), with the correlated wire model and the ECO repair 20% inside
-                                                                       the limits (639 and 2 in runs 13, 708 and 6 in runs 12, 776 and 9 in runs
-                                                                       11); the worst are the test enables of bank 5's entry clock gates on one
-                                                                       repair buffer after the reroute; ``port_buffers`` passes since runs 12;
-                                                                       2 at SS in runs 16; 44 in runs 17, from the patch stage's per-pin
-                                                                       long-wire buffers, which bbb4dea replaces (2 in its final stage's
-                                                                       report on the ECO database of runs 17, not signed off)
+C-4   data paths: 2,052 endpoints failing after the launch-to-capture  open: the RTL freeze changes are all made; sign-off setup at SS reads
+      difference was removed (runs 07)                                 -204.9 ps in runs 15 (TNS -149.2 ns), -105.8 ps on 1,479 endpoints in runs
+                                                                       17 (TNS -31.2 ns) and -103.6 ps on 418 of 48,492 endpoints in runs 19 (TNS
+                                                                       -7.0 ns), none at TT or FF; the worst path of runs 19 runs from
+                                                                       ``u_req_xbar.g_bank[6].replay_hold_q`` through 21 SLVT cells into bank 7's
+                                                                       store-buffer match compare, with a capture clock 72.4 ps early
+C-5   hold: -124.1 ps at FF (runs 07)                                  closed at sign-off by runs 16, runs 17 and runs 19 with the patch stage's
+                                                                       hold repair (runs 19: +6.8 ps at FF, +13.3 ps at TT, +15.1 ps at SS, in
+                                                                       both modes); earlier, -5.3 ps on 11 endpoints in runs 15 after the ECO
+                                                                       stage's reroute
+C-6   electrical: 3,499 slew and 100 capacitance pins over at SS (runs closed by runs 19: sign-off's electrical check passes 13 of 13 items, with
+      07)                                                              no slew or capacitance pin over at any corner in either mode; runs 15 had
+                                                                       95 slew pins over at SS, runs 17 had 44
 C-7   crossings: each synchronizer's first stage fed two flops         closed by runs 09: the crossings check of sign-off passes
 C-8   sensor keep-out: an M5 wire crossed the halo (runs 07)           closed by runs 09: routing obstructions cover the halo on M1 to M5, and
                                                                        the targets check of the routed design passes ``sensor_routing``

@@ -16,7 +16,7 @@ tester           north, west,  ``test_mode`` and ``scan_en`` on the north edge, 
 supply           M9            ``VDD`` and ``VSS`` straps, fed by bump lattices at any alignment (Power)
 ================ ============= =======================================================================
 
-The design is not signed off. The latest full run is runs 15, in which ``make signoff`` ran from a clean checkout. It built every stage from synthesis to the GDS, the ECO stage included, ran the whole sign-off on the final database and then the project's own checks, and ``make views`` built the views from the same database. The sign-off of runs 15 ended SIGNOFF OPEN with 24 checks passing, among them drc, routing, ir, lvs and crossings. Slack, electrical and clocks stay open on the misses listed under Open misses. Lock, frozen, antenna, rebuilt, levels, faults and record did not apply, lock because the run was made outside the project's working area. Of the project's own checks of runs 15 only the clock report fails, on its skew budget. The target check passed 25 of 25 items, the scan shift simulation 16 of 16 chains and the four-state reset simulation 12 of 12 outputs. Every measured figure below comes from runs 15 unless another run is named.
+The design is not signed off. The latest full run is runs 19. It built every stage from synthesis to the GDS from an empty build folder, the ECO and patch stages included, and ``make signoff`` then ran the whole sign-off on the final database and the project's own checks; ``make views`` built the views from the same database. The sign-off of runs 19 ended SIGNOFF OPEN with 26 checks passing, among them drc, routing, ir, lvs, crossings, clocks and electrical. Slack and goals stay open on the misses listed under Open misses. Frozen, antenna, rebuilt, levels, faults and record did not apply. Every project check of runs 19 passed: the target check 27 of 27 items, the scan shift simulation 16 of 16 chains, the four-state reset simulation 12 of 12 outputs and the clock report. Every measured figure below comes from runs 19 unless another run is named.
 
 Outline and pins
 ----------------
@@ -29,7 +29,7 @@ item               value
 die                (0, 0) to (287.28, 179.55) um
 core               (2.16, 2.16) to (285.12, 177.39) um, 282.96 x 175.23 um
 rows               649 rows of 0.27 um, each of up to 5,240 sites of 0.054 um
-signal layers      M1 to M7 (runs 15 routed on M2 to M7)
+signal layers      M1 to M7 (runs 19 routed on M2 to M7)
 supply grid        M8 and M9
 ================== ==============================================================
 
@@ -44,9 +44,9 @@ north 4     M5, M7    ``scan_en``, ``test_mode``, ``clk``, ``rst_n``, west to ea
 
 Inside a south edge group ``valid`` comes first, then ``ready``, then the payload from bit 0 up, and buses on the other edges also run from bit 0 up. Successive pins alternate between the two layers of their edge. The south pins run from x = 4.140 to 283.152 um, 0.272 um apart on average. The west and east pins lie between y = 6.8 and 92.7 um, below the SRAM array, and the north pins between x = 142.1 and 145.2 um, over the clock trunk gap. The supply pins are the M9 straps, 35 for each net, 1.6 um wide at an 8 um pitch, the first ``VDD`` strap at x = 6.24 um and the first ``VSS`` strap at x = 10.24 um.
 
-The pins are placed by the floorplan script from the port names, in the order given in Silverton-VC interface (Pin order) and on the layers given in Silverton-VC slice specification (Floorplan). Every pin is 0.5 um deep and sits on a track of its layer. The project's target check of runs 15 read the pin sides (1,165 of 1,165 signal ports), the south edge order and the layer alternation back from the final database, and passed.
+The pins are placed by the floorplan script from the port names, in the order given in Silverton-VC interface (Pin order) and on the layers given in Silverton-VC slice specification (Floorplan). Every pin is 0.5 um deep and sits on a track of its layer. The project's target check of runs 19 read the pin sides (1,165 of 1,165 signal ports), the south edge order and the layer alternation back from the final database, and passed.
 
-Silverton-VC pin order lists the edge, layer and centre of every pin, and the supply straps. ``make views`` writes it from the final database with ``scripts/pin_order.tcl``, and ``make pin-order`` copies it beside these notes, where it is committed. In runs 15 ``make pin-order`` wrote a table equal line for line to the committed one, which is also the table of runs 07, runs 11 and runs 13, because no pin has moved since. It must be regenerated whenever the floorplan moves a pin.
+Silverton-VC pin order lists the edge, layer and centre of every pin, and the supply straps. ``make views`` writes it from the final database with ``scripts/pin_order.tcl``, and ``make pin-order`` copies it beside these notes, where it is committed. In runs 19 ``make pin-order`` wrote a table equal line for line to the committed one. It must be regenerated whenever the floorplan moves a pin.
 
 Clocks
 ------
@@ -62,20 +62,20 @@ clock        pin                            func                shift           
 
 In functional mode the two clocks are asynchronous and need no phase relation at the top level, and ``clk`` must be faster than ``ring_clk`` whenever CONFIG is written. Every path between them is synchronized inside the slice (Crossings and asynchronous inputs). In scan shift the tester drives both clocks at 100 MHz, and the shift SDC takes both edges at the pins at the same time. The top level must therefore bring them to the slice in phase in shift, because one scan chain passes from ``clk`` flops to ``ring_clk`` flops and back through lockup latches (Scan).
 
-The clock arrival below was read by ``scripts/integration_figures.tcl`` on the final database of runs 15, with the final SPEF and the functional SDC, one corner a session. The sinks are the register and latch clock pins, 22,196 in all, with the SRAMs and the sensor left out. The mean is the arithmetic mean of their arrivals. The budget column is the mean that ``at_mean_arrival`` computes over every sink of the tree, which is the reference of the port budgets. The port registers are those that capture from an input or launch to an output, and the last column gives the largest distance of one of them from the arithmetic mean. The script reads functional mode only, because in shift OpenSTA passes no edge through the clock gates (Known tool messages).
+The clock arrival below was read by ``scripts/integration_figures.tcl`` on the final database of runs 19, with the final SPEF and the functional SDC, one corner a session. The sinks are the register and latch clock pins, 22,515 in all, with the SRAMs and the sensor left out. The mean is the arithmetic mean of their arrivals. The budget column is the mean that ``at_mean_arrival`` computes over every sink of the tree, which is the reference of the port budgets. The port registers are those that capture from an input or launch to an output, and the last column gives the largest distance of one of them from the arithmetic mean. The script reads functional mode only, because in shift OpenSTA passes no edge through the clock gates (Known tool messages).
 
 ============ ====== ====== ======== ========= =========== ======== ============== ===========
 clock        corner sinks  min (ps) mean (ps) budget (ps) max (ps) port registers within (ps)
 ============ ====== ====== ======== ========= =========== ======== ============== ===========
-``clk``      SS     21,857 302.7    344.0     320.3       383.9    4,331          33.8
-``clk``      TT     21,857 219.9    253.7     236.6       292.0    4,331          33.3
-``clk``      FF     21,857 174.3    203.6     190.1       241.4    4,331          32.5
-``ring_clk`` SS     339    272.1    283.6     264.3       292.4    61             5.4
-``ring_clk`` TT     339    225.4    235.3     220.0       243.0    61             5.1
-``ring_clk`` FF     339    198.3    207.4     194.3       214.5    61             5.0
+``clk``      SS     22,176 304.2    338.7     315.1       371.8    4,354          33.1
+``clk``      TT     22,176 220.5    251.0     233.9       279.4    4,354          28.4
+``clk``      FF     22,176 174.6    202.4     188.8       231.5    4,354          26.2
+``ring_clk`` SS     339    277.5    286.7     266.8       296.6    61             6.2
+``ring_clk`` TT     339    229.5    238.1     222.3       246.5    61             5.3
+``ring_clk`` FF     339    202.0    210.4     196.7       218.0    61             4.4
 ============ ====== ====== ======== ========= =========== ======== ============== ===========
 
-``clk`` stays below the 420 ps of latency at SS that the specification allows, and every port register lies within 33.8 ps of the arithmetic mean, against the 47 ps of Silverton-VC slice specification (Clocks and crossings). The farthest ``clk`` port register is ``g_port[1].u_port.skid_tail[107]`` at every corner. The budgets count from a reference 23.7 ps earlier than the arithmetic mean at SS, the mean over every sink of the tree, and the clocks check of sign-off puts the port registers within 30.8 ps of it at SS (47 ps allowed). Over all its register clock pins ``clk`` spreads by 81.2 ps at SS and ``ring_clk`` by 20.3 ps. The final stage's own report, over SS and FF with the 5% derates, gives 151.3 to 383.9 ps of latency at the rising edge on ``clk`` and 173.6 to 292.4 ps on ``ring_clk``. The project's clock report, which measures the clock stage's database with placement parasitics and counts the SRAM clock pins, read 73.7 ps in runs 15 against its budget of 60 ps (Open misses).
+``clk`` stays below the 420 ps of latency at SS that the specification allows, and every port register lies within 33.1 ps of the arithmetic mean, against the 47 ps of Silverton-VC slice specification (Clocks and crossings). The farthest ``clk`` port register is ``g_port[2].u_port.g_place[0].request[35]`` at SS, ``g_port[0].u_port.g_place[0].bank[1]`` at TT and ``u_mhu.g_buffer[0].g_beat[0].beat[18]`` at FF. The budgets count from a reference 23.6 ps earlier than the arithmetic mean at SS, the mean over every sink of the tree, and the clocks check of sign-off puts the port registers within 31.5 ps of it at SS (47 ps allowed). Over all its register clock pins ``clk`` spreads by 67.6 ps at SS and ``ring_clk`` by 19.1 ps. The final stage's own report, over SS and FF with the 5% derates, gives 150.9 to 371.8 ps of latency at the rising edge on ``clk`` and 176.2 to 296.6 ps on ``ring_clk``. The project's clock report, which measures the clock stage's database with placement parasitics and counts the SRAM clock pins, read a skew of 59.1 ps at SS against its budget of 60 ps.
 
 Constraints
 -----------
@@ -111,37 +111,34 @@ test controls     ``test_mode``, ``scan_en``    ``clk``      none, held at 0 300
 
 The scan budget in functional mode is 30% of the 941 ps core period. ``rst_n`` and ``ring_rst_n`` have no budget in either mode, since they are asynchronous (below).
 
-The budgets hold at the top level only if the neighbour's registers are clocked at the slice's mean arrival. The top-level clock must therefore reach the slice's ``clk`` pin earlier than the neighbour's port registers by the slice's mean latency at each corner, which in runs 15 is 320.3, 236.6 and 190.1 ps at SS, TT and FF, and ``ring_clk`` by its own (264.3, 220.0 and 194.3 ps). These are the budget column of the clock table (Clocks). The timing models carry the insertion delays of the tree on their clock pins (Timing models).
+The budgets hold at the top level only if the neighbour's registers are clocked at the slice's mean arrival. The top-level clock must therefore reach the slice's ``clk`` pin earlier than the neighbour's port registers by the slice's mean latency at each corner, which in runs 19 is 315.1, 233.9 and 188.8 ps at SS, TT and FF, and ``ring_clk`` by its own (266.8, 222.3 and 196.7 ps). These are the budget column of the clock table (Clocks). The timing models carry the insertion delays of the tree on their clock pins (Timing models).
 
-The slack at the ports in functional mode with these budgets was read by ``scripts/integration_figures.tcl`` on the final database of runs 15, in the same sessions as the clock table. Earlier runs read these figures from the sign-off timing itself.
+The slack at the ports in functional mode with these budgets was read by ``scripts/integration_figures.tcl`` on the final database of runs 19, in the same sessions as the clock table.
 
 ================= ========= ================ ===============
 interface         direction setup at SS (ps) hold at FF (ps)
 ================= ========= ================ ===============
-network stop      in        -98.7            +1.1
-network stop      out       +69.0            +41.7
-memory side       in        -171.6           +13.8
-memory side       out       +4.1             +57.2
-register ring     in        +862.7           +1.5
-register ring     out       +1520.5          +14.4
-power manager     out       +374.7           +53.5
-scan              in        +349.4           +14.4
-scan              out       +370.3           +35.1
+network stop      in        -11.8            +13.8
+network stop      out       +60.1            +47.6
+memory side       in        +1.2             +11.1
+memory side       out       +45.8            +58.2
+register ring     in        +705.4           +8.2
+register ring     out       +1500.8          +16.1
+power manager     out       +376.8           +48.3
+scan              in        +274.3           +16.1
+scan              out       +399.5           +35.8
 ================= ========= ================ ===============
 
-Outputs are measured at their pins. Inputs are measured at the endpoints whose worst path starts at an input of the group, so an input path that lies behind a worse register path to the same endpoint is not counted. Every output meets its budget, and the worst is ``fill_ready`` from the core reset synchronizer's ``stage3_port``, by 4.1 ps at SS. At SS 1,524 endpoints fed from inputs miss setup, and they are part of the setup miss (Open misses):
+Outputs are measured at their pins. Inputs are measured at the endpoints whose worst path starts at an input of the group, so an input path that lies behind a worse register path to the same endpoint is not counted. Every output meets its budget, and the worst is ``fill_ready`` from the core reset synchronizer's ``stage3_port``, by 45.8 ps at SS. At SS 62 of the 3,186 endpoints behind the network stop inputs miss setup, the worst by 11.8 ps from ``req0_valid`` at the clock-gate enable ``g_port[0].u_port.g_place[1].u_gate.u_icg/ENA``, and they are part of the setup miss (Open misses). The memory side inputs meet setup at SS by 1.2 ps, at the beat gate enable ``u_mhu.g_buffer[1].g_beat[2].u_beat_gate.u_icg_clone_9/ENA`` from ``fill_valid``.
 
-- 1,435 of the 3,205 endpoints behind the network stop inputs, worst -98.7 ps from ``rsp2_ready`` at ``g_port[2].u_port.rsp_head[37]``
-- 89 of the 1,240 endpoints behind the memory side inputs, worst -171.6 ps from ``fill_valid`` at the beat gate enable ``u_mhu.g_buffer[0].g_beat[3].u_beat_gate.u_icg_clone_1/ENA``
-
-At TT every input meets setup, the worst by 17.1 ps (``fill_valid``). Hold at FF is met on every port, but by less than 2 ps on the network and ring inputs (``req1_payload[27]`` by 1.1 ps and ``ring_in_payload[1]`` by 1.5 ps), so these inputs must not change before the slice's mean clock arrival at any corner. Shift mode was not read by the script. The sign-off timing of runs 15 in shift, with the tester's budgets, meets setup at every port by at least 5.66 ns at SS, the least at the ring inputs (``ring_in_payload[32]``), and hold at FF by the same margins as in functional mode (the table above).
+At TT every input meets setup, the worst by 138.9 ps (``fill_valid``). Hold at FF is met on every port, the least on the ring inputs (``ring_in_payload[47]`` by 8.2 ps), the memory side inputs (``fill_payload[11]`` by 11.1 ps) and the network stop inputs (``req0_payload[100]`` by 13.8 ps), so these inputs must not change before the slice's mean clock arrival at any corner. Shift mode was not read by the script. The sign-off timing of runs 19 in shift, with the tester's budgets, meets setup at every port by at least 5.51 ns at SS, the least at the ring inputs (``ring_in_payload[32]``), and hold at FF by the same margins as in functional mode (8.2 ps at ``ring_in_payload[47]``).
 
 Crossings and asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In functional mode ``clk`` and ``ring_clk`` are asynchronous. Every path between them, in both directions, is bounded by ``set_max_delay -ignore_clock_latency`` of one core period (941 ps) with ``set_false_path -hold``, and the clocks are not grouped. The sensor alert and the two reset pins get the same bound from their own pins, because they belong to no clock. The reset pins carry an input delay of 0 with no clock, so that they are not reported as inputs without a delay.
 
-In shift both clocks come from the tester in phase, so paths from ``clk`` to ``ring_clk`` are timed as synchronous. This keeps the hold check on the chain through the lockup latch into the ring-domain flops. The hold check from ``clk`` to the D pins of ``u_ring_node.counter_copy`` and of ``u_ring_node.u_ack_sync.stage1`` is dropped, because these flops sit in a chain and take their scan inputs while ``scan_en`` is 1, so the core values at their D pins are never captured in shift. That exception was added in runs 12, and the shift-mode hold miss of runs 11 went with it. From ``ring_clk`` to ``clk`` the hold check is dropped only at the D pins of the core registers that take ring data in functional mode: the configuration copy ``u_config_copy.core_config`` and the first stages of the configuration and snapshot request synchronizers (``u_config_copy.u_request_sync`` and ``u_counters.u_request_sync``). These flops take their scan inputs in shift, so nothing is captured at their D pins. The chain's hop from ``scan_lockup_3_1``, which is clocked by ``ring_clk``, to the next core scan flop is a shift path and keeps its hold check. The alert and reset bounds stay at 941 ps, which is the longest ``set_max_delay`` that the specification allows.
+In shift both clocks come from the tester in phase, so paths from ``clk`` to ``ring_clk`` are timed as synchronous. This keeps the hold check on the chain through the lockup latch into the ring-domain flops. The hold check from ``clk`` to the D pins of ``u_ring_node.counter_copy`` and of ``u_ring_node.u_ack_sync.stage1`` is dropped, because these flops sit in a chain and take their scan inputs while ``scan_en`` is 1, so the core values at their D pins are never captured in shift. From ``ring_clk`` to ``clk`` the hold check is dropped only at the D pins of the core registers that take ring data in functional mode: the configuration copy ``u_config_copy.core_config`` and the first stages of the configuration and snapshot request synchronizers (``u_config_copy.u_request_sync`` and ``u_counters.u_request_sync``). These flops take their scan inputs in shift, so nothing is captured at their D pins. The chain's hop from ``scan_lockup_3_1``, which is clocked by ``ring_clk``, to the next core scan flop is a shift path and keeps its hold check. The alert and reset bounds stay at 941 ps, which is the longest ``set_max_delay`` that the specification allows.
 
 The SDCs name one instance, ``u_sensor``, by the query ``get_pins -hierarchical *u_sensor/alert``, and the shift SDC also names the ring node's flops above. The sign-off configuration lists each crossing with its scheme and relies on the register names below in the flat netlist, where hierarchy is joined with dots. Synthesis must name each flop after the register bit it holds. The leading ``*`` matches the name whether it carries the instance path or the top-level net name.
 
@@ -158,7 +155,7 @@ name                         scheme       register or pin                       
 ``u_core_reset_sync.stage3`` synchroniser core reset state into the ring node               1
 ============================ ============ ================================================= =========
 
-The last column is what the crossings check of runs 15 found under each entry, 265 in all, with no crossing left unlisted. The check searched the functional mode only. In shift the reset pins are listed as scheme other, because ``test_mode`` holds both synchronizer outputs inactive.
+The last column is what the crossings check of runs 19 found under each entry, 265 in all, with no crossing left unlisted. The check searched the functional mode only. In shift the reset pins are listed as scheme other, because ``test_mode`` holds both synchronizer outputs inactive.
 
 Known tool messages
 ~~~~~~~~~~~~~~~~~~~
@@ -186,14 +183,14 @@ Edge 1 is the first rising edge of ``clk`` at which ``rst_n`` is high, and ring 
 
 The network stop and the memory side must be reset with the core, because no response, fill or memory request survives a core reset. ``thermal_alert`` is not reset and keeps following the sensor. A ring reset returns SENSOR_CTRL to 0x40, which disables the sensor until the ring writes it again. The sensor model drives its alert only while enabled, so ``thermal_alert`` then stays low. In test mode both resets are held inactive inside the slice.
 
-In runs 15 the testbench's resets run, which applies each reset alone in mid-traffic and checks the first accepting edge after each, passed on the RTL and on the synthesized and final netlists. The project's four-state reset simulation of the final netlist of runs 15 found every valid and ready output and ``thermal_alert`` known in all 256 cycles from 8 cycles after both resets. It does not judge the payloads. ``mreq_payload``, ``rspN_payload`` and ``ring_out_payload`` held unknown bits in every one of those cycles, because their registers are not reset, so a top-level simulation must not expect known payload bits while valid is low.
+In runs 19 the testbench's resets run, which applies each reset alone in mid-traffic and checks the first accepting edge after each, passed on the RTL and on the synthesized and final netlists. The project's four-state reset simulation of the final netlist of runs 19 found every valid and ready output and ``thermal_alert`` known in all 256 cycles from 8 cycles after both resets. It does not judge the payloads. ``mreq_payload``, ``rspN_payload`` and ``ring_out_payload`` held unknown bits in every one of those cycles, because their registers are not reset, so a top-level simulation must not expect known payload bits while valid is low.
 
 Power
 -----
 
 The slice has one supply pair, ``VDD`` and ``VSS``, and draws it from above through its M9 straps. The sign-off model feeds the straps from a uniform lattice of bumps for each rail, 50 um apart in x and y, and the VSS lattice stands half a pitch from the VDD lattice in both directions, so a VDD and a VSS site stand 35 um apart. A bump is modeled as a 16 um pad whose current enters at three points along each M9 strap of its net under the pad. A pad that overhangs the core keeps the points that land on the core's straps.
 
-The chip may place the slice at any alignment of its lattices, because the drop is judged at the worst one. The alignment is the offset of the VDD lattice's origin from the slice's lower left corner, from 0 to 50 um in x and in y. The slice is 287.28 um wide, 37.28 um more than a multiple of the pitch, so slices side by side on the chip each see another offset. The project's sweep (``make ir-offsets``) solved both rails at the 16 offsets of a 12.5 um grid and at 16 offsets of a 6.25 um grid around the worst of each rail. The sign-off configuration feeds the slice at the worst offset that it found:
+The chip may place the slice at any alignment of its lattices, because the drop is judged at the worst one. The alignment is the offset of the VDD lattice's origin from the slice's lower left corner, from 0 to 50 um in x and in y. The slice is 287.28 um wide, 37.28 um more than a multiple of the pitch, so slices side by side on the chip each see another offset. The project's sweep (``make ir-offsets``) solved both rails at the 16 offsets of a 12.5 um grid and at 16 offsets of a 6.25 um grid around the worst of each rail. The sign-off configuration feeds the slice at the offset of the worst VDD drop that the sweep found:
 
 ===== ===================== ======================= ===== ======
 rail  origin (um)           pad centres (um)        sites points
@@ -206,24 +203,24 @@ VSS   (12.5, 31.25)         x = 12.5 + 50 i,        24    120
 
 The ir check is static, with ideal supplies at these points, at TT. The drop is given as a share of the 0.7 V supply. The drops of the levels add. The chip limits of 3% on each rail and 1% at the sensor's supply pins cover the slice's own drop together with that of every level above it, down to the package. The slice keeps 2.5% and 0.8% as its own limits (Silverton-VC slice specification, Power grid), so at least 0.5% on each rail and 0.2% at the sensor are left to the levels above. Sign-off's ir check judges the rails at the locked 3%. The project's target check judges them at 2.5% and the sensor pins at 0.8%, on the voltages of that ir check.
 
-============================= =========== =========== ======================= =======================
-drop                          chip limit  slice limit worst offset, runs 18   sensor-anchored lattice
-                                                      (placed, estimate)      of runs 15 (final)
-============================= =========== =========== ======================= =======================
-``VDD``                       3%          2.5%        2.41% (16.9 mV)         1.98% (13.8 mV)
-``VSS``                       3%          2.5%        1.82% (12.8 mV)         1.85% (12.9 mV)
-``VDD`` at the sensor pins    1%          0.8%        0.26% (1.8 mV)          0.38% (2.65 mV)
-``VSS`` at the sensor pins    1%          0.8%        0.29% (2.0 mV)          0.33% (2.32 mV)
-============================= =========== =========== ======================= =======================
+=========================== ========== =========== ================== ================== ====================
+drop                        chip limit slice limit sign-off at        ir check at        sweep, worst of all
+                                                   (37.5, 6.25)       (25.0, 31.25)      offsets (runs 18)
+=========================== ========== =========== ================== ================== ====================
+``VDD``                     3%         2.5%        2.44% (17.1 mV)    1.86% (13.0 mV)    2.41%
+``VSS``                     3%         2.5%        2.00% (14.0 mV)    2.43% (17.0 mV)    2.40%
+``VDD`` at the sensor pins  1%         0.8%        0.26% (1.84 mV)    0.38% (2.67 mV)    0.40%
+``VSS`` at the sensor pins  1%         0.8%        0.32% (2.21 mV)    0.27% (1.92 mV)    0.38%
+=========================== ========== =========== ================== ================== ====================
 
-Over all offsets of the sweep the highest figures were 2.41% on VDD at (37.5, 6.25) um, 2.40% on VSS at (25.0, 31.25) um, 0.40% at the sensor's VDD pins and 0.38% at its VSS pins, each within the slice limit. The lattices anchored on the sensor, which earlier runs used (VDD origin at (29.74, 27.52) um), read 1.96% and 1.83% on the rails and 0.35% and 0.29% at the sensor pins in the same sweep, so the alignment costs up to 0.45% on VDD and 0.56% on VSS. Every worst rail figure lies at a tag SRAM (``u_bank_N.u_tag.u_ram``).
+The first two figure columns are sign-off's ir check on the final database of runs 19 and the project's target check on its voltage files. The column at (37.5, 6.25) um is the whole sign-off run, with the committed ``[power]`` sources. The column at (25.0, 31.25) um, the offset of the worst VSS drop in the sweep, is a run of the ir check alone in a scratch copy whose ``[power]`` sources ``flow/vc_slice/bumps.tcl`` wrote for that offset; that configuration is not committed. The worst rail figures lie at tag SRAMs, ``u_bank_7.u_tag.u_ram`` for VDD at (37.5, 6.25) um and ``u_bank_0.u_tag.u_ram`` otherwise. The load was 128.6 mW at TT on the workload.
 
-The sweep figures of runs 18 are OpenROAD's analyze_power_grid on the placed database of 9671873 without timing repair, with sign-off's layer resistances, the workload's activity from sign-off's power check and placement parasitics. Its load was 118.8 mW, 85.0 mW of Liberty power and 33.8 mW of the specification's macro power, against 128.0 mW in runs 15, because the placed database has no clock tree. They are estimates until sign-off's ir check judges the routed database, since that check stops on a placed database. The figures of runs 15 are sign-off's ir check on the final database with the lattices anchored on the sensor, and the project's target check on its voltages. The SRAMs and the sensor draw only what their Liberty views and the specification's figures give, and the activity comes from a simulation without cell delays, which leaves out glitch power. How the drop divides between M9, M8, the stacks and the rails was not measured.
+The sweep of runs 18 is OpenROAD's analyze_power_grid on the placed database of 9671873 without timing repair, with sign-off's layer resistances, the workload's activity from sign-off's power check and placement parasitics, at 32 offsets. It is an estimate, and its worst sensor figures lie at offsets that sign-off did not run. The lattices anchored on the sensor, which earlier runs used (VDD origin at (29.74, 27.52) um), read 1.96% and 1.83% on the rails in the same sweep. The SRAMs and the sensor draw only what their Liberty views and the specification's figures give, and the activity comes from a simulation without cell delays, which leaves out glitch power. How the drop divides between M9, M8, the stacks and the rails was not measured.
 
 Thermal sensor
 --------------
 
-The sensor ``u_sensor`` (``thermal_sensor``, 12 x 9 um) sits in the crossbar band over the mean position of the four response pin groups, where the power density peaks. It is placed in R0 with its origin at (186.24, 35.52) um and its centre at (192.24, 40.02) um. Its body is 35.52 um from the south edge and at least 89 um from the others. A placement blockage keeps every cell out of a 4 um halo, from (182.24, 31.52) to (202.24, 48.52) um. Routing obstructions on M1 to M5 cover the sensor and its halo, so signals cross it only on M6 and M7. The project's target check of runs 15 found no cell in the halo and no signal wire below M6 over the sensor or its halo.
+The sensor ``u_sensor`` (``thermal_sensor``, 12 x 9 um) sits in the crossbar band over the mean position of the four response pin groups, where the power density peaks. It is placed in R0 with its origin at (186.24, 35.52) um and its centre at (192.24, 40.02) um. Its body is 35.52 um from the south edge and at least 89 um from the others. A placement blockage keeps every cell out of a 4 um halo, from (182.24, 31.52) to (202.24, 48.52) um. Routing obstructions on M1 to M5 cover the sensor and its halo, so signals cross it only on M6 and M7. The project's target check of runs 19 found no cell in the halo and no signal wire below M6 over the sensor or its halo.
 
 The sensor draws 0.3 mA from VDD. Each of its supply pins is two M6 bars, strapped straight to the grid by via stacks to M9 at a cut pitch of 0.114 um, with an M8 pair of its own over the bars, clear of the array straps. Each stack has three columns of cuts, so its M7 landing is 260 nm wide, within the 640 nm that M7.W.2 allows. The 1.5 um landings of runs 11 and runs 12 broke that rule twice under the ``VDD`` bars. The drop at its pins is given under Power.
 
@@ -237,18 +234,18 @@ sensor pin       connection                                           clock     
 ``alert``        synchronizers on ``clk`` and ``ring_clk``            none         asynchronous, 941 ps to the first stages
 ================ ==================================================== ============ ===========================================
 
-The ``ring_clk`` uncertainty of 120 ps applies to these checks. ``en`` and ``trim`` come from flops on the same clock, so those seven nets need 220 ps of hold margin at the sensor pins (100 ps hold plus 120 ps uncertainty). Hold repair put one hold cell (HB4xp67) on each of the seven nets. In runs 15 the sensor interface meets its timing at SS, TT and FF, and the table gives the worst slacks that ``scripts/integration_figures.tcl`` read on the final database, setup at SS and hold at FF.
+The ``ring_clk`` uncertainty of 120 ps applies to these checks. ``en`` and ``trim`` come from flops on the same clock, so those seven nets need 220 ps of hold margin at the sensor pins (100 ps hold plus 120 ps uncertainty). Hold repair put one hold cell (HB4xp67) on each of the seven nets. In runs 19 the sensor interface meets its timing at SS, TT and FF, and the table gives the worst slacks that ``scripts/integration_figures.tcl`` read on the final database, setup at SS and hold at FF.
 
 =================================== ==========
 check                               slack (ps)
 =================================== ==========
-``en`` and ``trim`` setup at SS     +2,961.1
-``en`` and ``trim`` hold at FF      +29.2
-``code`` capture setup at SS        +2,135.7
-``alert`` to its first stages at SS +854.8
+``en`` and ``trim`` setup at SS     +2,926.6
+``en`` and ``trim`` hold at FF      +10.8
+``code`` capture setup at SS        +2,122.7
+``alert`` to its first stages at SS +897.3
 =================================== ==========
 
-The worst hold is at ``trim[0]`` at every corner, by 301.5 ps at SS, 126.8 ps at TT and 29.2 ps at FF.
+The worst hold is at ``trim[2]`` at every corner, by 262.0 ps at SS, 101.1 ps at TT and 10.8 ps at FF.
 
 The alert is asynchronous. It passes through a two-flop synchronizer and an output register on ``clk``, neither of them reset, and leaves the slice on the east edge as ``thermal_alert`` for the power manager. ``thermal_alert`` is therefore synchronous to ``clk``, follows the alert within four core cycles and carries the 375 ps budget of the power manager. A second two-flop synchronizer on ``ring_clk`` feeds SENSOR_STATUS bit 16.
 
@@ -262,18 +259,18 @@ Scan flops (SDFHx1) are swapped in and stitched by location after global placeme
 ================================ ============ ===============
 chains                           flops each   at ``scan_out``
 ================================ ============ ===============
-0, 2, 4, 6, 9, 11, 13            1,386        not inverted
-1, 3, 5, 7, 8, 10, 12, 14, 15    1,387        inverted
+0, 2, 4, 6, 8, 10, 12, 14        1,406        not inverted
+1, 3, 5, 7, 9, 11, 13, 15        1,407        inverted
 ================================ ============ ===============
 
-These are the chains of runs 15 as the chain report of the global placement stage gives them, 22,185 scan flops in all, the same lengths as in runs 11 and runs 13. Chain 3 holds the 334 ring-domain flops, between ``scan_lockup_3_0`` and ``scan_lockup_3_1``. The chains are balanced within 0.07%, against the specification's 5%. The project's scan shift simulation passed through all 16 chains of the final netlist of runs 15, with every flop checked over 64 cycles. In the sign-off timing of runs 15 in shift, the inputs of the lockup latches meet hold at FF by 49.7 ps at ``scan_lockup_3_0`` (DLLx1) and 32.6 ps at ``scan_lockup_3_1``, which is a DLLx2 in the final database, and the ring flop after ``scan_lockup_3_0`` by 4.95 ns. ``scripts/integration_figures.tcl`` reads the same two latch figures in functional mode at FF. The equivalence checks of sign-off compare the netlists with ``scan_en`` at 0 only and leave ``scan_out`` out, so the chains rest on the scan shift simulation alone. The lengths and the order can change with every placement, so test patterns must be generated from the chain report of the delivered database (``scan_chains.txt`` in the build folder of the global placement stage).
+These are the chains of runs 19 as the chain report of the global placement stage gives them, 22,504 scan flops in all. Chain 3 holds the 334 ring-domain flops, between ``scan_lockup_3_0`` and ``scan_lockup_3_1``. The chains are balanced within 0.07%, against the specification's 5%. The project's scan shift simulation passed through all 16 chains of the final netlist of runs 19, with every flop checked over 64 cycles. In the sign-off timing of runs 19 in shift, the inputs of the lockup latches meet hold at FF by 23.7 ps at ``scan_lockup_3_0`` (DLLx1) and 31.8 ps at ``scan_lockup_3_1``, which is a DLLx2 in the final database, the ring flop after ``scan_lockup_3_0`` by 4.94 ns, and the core flop after ``scan_lockup_3_1`` by 5.10 ns. ``scripts/integration_figures.tcl`` reads the same two latch figures in functional mode at FF. The equivalence checks of sign-off compare the netlists with ``scan_en`` at 0 only and leave ``scan_out`` out, so the chains rest on the scan shift simulation alone. The lengths and the order can change with every placement, so test patterns must be generated from the chain report of the delivered database (``scan_chains.txt`` in the build folder of the global placement stage).
 
 In shift every port except the clocks and resets has the tester's budget of 3000 ps (Port budgets). How the chain is timed where it crosses between the domains is given under Crossings and asynchronous inputs. The timing models are of functional mode only (Timing models).
 
 Views
 -----
 
-``make views`` builds the hand-off views of ``vc_slice`` into ``build/views`` from the final database and the files that the final stage writes beside it (DEF, SPEF and GDS). If the final database and GDS exist, they are taken as they are and not rebuilt, so after ``make signoff`` the target only reads them. The views are rebuilt when the content of an input changes, and every view is then read back by the tool that will use it (below). Nothing in ``build/views`` is committed. ``make views`` was run on the final database of runs 15, and every read-back step passed.
+``make views`` builds the hand-off views of ``vc_slice`` into ``build/views`` from the final database and the files that the final stage writes beside it (DEF, SPEF and GDS). If the final database and GDS exist, they are taken as they are and not rebuilt, so after ``make signoff`` the target only reads them. The views are rebuilt when the content of an input changes, and every view is then read back by the tool that will use it (below). Nothing in ``build/views`` is committed. ``make views`` was run on the final database of runs 19, and every read-back step passed.
 
 ============================================= =====================================================================
 file                                          contents
@@ -289,7 +286,7 @@ file                                          contents
 ``pin_order.rst``                             Silverton-VC pin order
 ============================================= =====================================================================
 
-In runs 15 the GDS in the views has the hash of the final stage's GDS, and the GDS and final database that ``make views`` read have the same hashes as the inputs that sign-off recorded. The SDCs are copied as they stand when the views are built, so the views of runs 15 hold the SDCs that sign-off timed.
+In runs 19 the GDS in the views has the hash of the final stage's GDS, and the GDS and final database that ``make views`` read have the same hashes as the inputs that sign-off recorded. The SDCs are copied as they stand when the views are built, so the views of runs 19 hold the SDCs that sign-off timed.
 
 Slice abstract
 ~~~~~~~~~~~~~~
@@ -317,7 +314,7 @@ Netlists, parasitics and constraints
 
 Both netlists are written from the final database by ``write_verilog``, without the fill, decap and tap cells (the kit's CORE SPACER and CORE WELLTAP cells). These cells are in the GDS, so a layout-versus-schematic comparison against ``vc_slice_pg.v`` must account for them. The netlist without supply pins is the one the final stage writes.
 
-The final stage extracts the parasitics once, with the platform's extraction rules, which describe a single corner. The three SPEF files are therefore copies of one extraction and have the same content, and sign-off read 256.2 pF of wire capacitance at every corner of runs 15. A driver whose net has no load has no parasitics. The final database of runs 15 has seven, as in runs 11 and runs 13, two AND gates that drive ``u_mhu.mreq_stay[40]`` and ``[41]`` and five inverters named after registers (four reset synchronizer stages and ``g_port[1].u_port.replay_held``).
+The final stage extracts the parasitics once, with the platform's extraction rules, which describe a single corner. The three SPEF files are therefore copies of one extraction and have the same content, and sign-off read 261.5 pF of wire capacitance at every corner of runs 19. A driver whose net has no load has no parasitics. The final database of runs 19 has 41: an AND gate that drives ``u_mhu.mreq_stay[41]`` and 40 inverters named after registers, the five third stages of the reset synchronizers and 35 bits of the ports' ``g_held``, ``head_select_high`` and ``head_select_low``.
 
 The SDC files are the block's own and are not rewritten for the top level. They source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, and they name the SRAM cells, ``u_sensor/alert`` and, in shift, two groups of ring node flops inside the slice, which a top level that reads the model cannot see.
 
@@ -333,7 +330,7 @@ Read-back
    * - view
      - tool
      - check
-     - runs 15
+     - runs 19
    * - LEF
      - OpenROAD
      - read with the technology LEF under a wrapper that instantiates ``vc_slice``, generated from the final DEF's pins. Every pin of the DEF is in the LEF and the reverse, with the same direction, edge, layers and shapes, and every wrapper port connects.
@@ -345,13 +342,13 @@ Read-back
    * - SPEF
      - OpenSTA
      - the netlist without supply pins with each SPEF. No net with a load is unannotated.
-     - pass at SS, TT and FF, 7 drivers without a load
+     - pass at SS, TT and FF, 41 drivers without a load
    * - GDS
      - KLayout
      - top cell ``vc_slice`` alone, and every pin label on its own pin's layer and shape in the LEF, with no label for any other name.
      - pass, 1,167 of 1,167 labels
 
-``vc_slice_pg.v`` is not read back, because the kit's SRAM Liberty files have no supply pins and OpenSTA warns on every SRAM's ``VDD`` and ``VSS``. ``make check-views-bad-input`` renames ``rsp1_valid`` in a copy of the abstract (``tests/cases/renamed_lef_pin.py``) and must see ``FAIL lef_pins: rsp1_valid of the DEF is not in the LEF`` from the LEF step and ``FAIL gds_labels: pin rsp1_vld of the LEF has no label`` from the GDS step. It was seen to fail so on the views of runs 07, runs 13 and runs 15 (``make check-views-bad-input`` in the clean clones of runs 13 and runs 15, exit code 0 with both lines), and was not run on the views of runs 11 and 12.
+``vc_slice_pg.v`` is not read back, because the kit's SRAM Liberty files have no supply pins and OpenSTA warns on every SRAM's ``VDD`` and ``VSS``. ``make check-views-bad-input`` renames ``rsp1_valid`` in a copy of the abstract (``tests/cases/renamed_lef_pin.py``) and must see ``FAIL lef_pins: rsp1_valid of the DEF is not in the LEF`` from the LEF step and ``FAIL gds_labels: pin rsp1_vld of the LEF has no label`` from the GDS step. It was seen to fail so on the views of runs 19 (``make check-views-bad-input``, exit code 0 with both lines).
 
 Sensor views
 ------------
@@ -409,33 +406,22 @@ The SRAMs are simulated with ``models/fakeram_256x64.v`` and ``models/fakeram_32
 Open misses
 -----------
 
-The whole sign-off run of runs 15 ended ``SIGNOFF OPEN``. The misses below are those of runs 15, which the views of runs 15, built from the database that sign-off judged, carry. The block's list of open misses names the misses of the latest run, each narrowed to the items that fail.
+The whole sign-off run of runs 19 ended ``SIGNOFF OPEN``. The misses below are those of runs 19, which the views of runs 19, built from the database that sign-off judged, carry. The block's list of open misses names them, each narrowed to the items that fail.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
 
    * - miss
-     - figure (runs 15)
+     - figure (runs 19)
      - cause
    * - setup at SS
-     - -204.9 ps at SS on 3,229 of 47,717 endpoints (TNS -149.2 ns) in functional mode, none at TT or FF and none in shift. Of the failing endpoints, 1,524 are fed from inputs (Port budgets).
-     - The worst path runs through 29 cells from the miss unit's fill buffer (``u_mhu.g_buffer[0].set[3]``) to a port's credit count (``g_port[1].u_port.used[1]``). Its launch flop sees the clock at 358.2 ps and its capture flop at 302.5 ps, but the data path alone takes 1,051 ps, more than the period, so the logic must be cut in the RTL. The next paths end at the ports' skid-head clock-gate enables. The ECO stage's repair reached -151.3 ps on its estimate, and its reroute of every net took setup back to -204.9 ps.
-   * - hold at FF
-     - -5.3 ps at FF on 11 of 47,461 endpoints (TNS -15.7 ps), in both modes, the worst on the scan path from ``u_bank_1.result[60]`` to ``u_bank_4.g_queue[0].entry[113]``. Hold is met at TT and SS.
-     - The ECO stage's hold cells are sized on the wires before its reroute of every net (runs 12: -37.7 ps on 96 endpoints with the same repair). The ECO stage of runs 15 inserted 1,014 hold cells.
-   * - slew
-     - 95 pins over the 320 ps slew limit at SS, 60 at TT and 58 at FF, in both modes, the worst 443.9 ps at ``u_bank_5.g_queue[4].u_entry_gate.u_icg/SE`` at SS. No pin is over capacitance, the worst load being 20.7 fF against 23.04 fF at ``_155247_/Y`` at FF. Every port has its buffer.
-     - Electrical repair runs in the ECO stage before the reroute of every net, and the final extraction is not repaired again. In runs 15 the ECO stage found 810 slew and 168 capacitance violations and inserted 1,203 buffers, and the final stage's report over SS and FF still lists 103 slew pins. The worst of them are the test enables of the entry clock gates of bank 5 (443.9 ps at ``u_bank_5.g_queue[4].u_entry_gate.u_icg/SE`` at SS), on the test-mode net that case analysis holds at 0 in functional mode.
-   * - clock slew at TT
-     - 62.2 ps at TT on 2 of 22,196 register clock pins, of the miss unit's target entries (``u_mhu.g_entry[2].g_target[2].target[0]``), against 60 ps, in both modes.
-     - The ECO stage's reroute moves the clock wires. On the clock stage's database of runs 15 the project's clock report reads 58.0 ps.
-   * - clock report skew
-     - 73.7 ps at SS over 21,881 clock pins, against the 60 ps budget.
-     - The latest sinks hang on the largest clock gates and the earliest on the smallest. Three attempts in runs 11 and runs 12 did not close it.
+     - -103.6 ps at SS on 418 of 48,492 endpoints (TNS -7.0 ns) in functional mode, none at TT or FF and none in shift. Of the failing endpoints, 62 are fed from the network stop inputs (Port budgets).
+     - The worst path runs through 21 cells, every one SLVT, from the bank arbiter's replay hold copy of bank 6 (``u_req_xbar.g_bank[6].replay_hold_q``) over a long wire into the store-buffer match compare of bank 7 (``u_bank_7.buffer_match[2]``), with 935.5 ps of data path and a capture clock 72.4 ps earlier than the launch clock. The next paths end at the other match registers of banks 6 and 7 and at the replay hold copies, from the miss unit's port select.
+   * - four-stream hit throughput
+     - 3.122 elements a cycle at the worst of 16 sets of four unit-stride hit streams from random bases, 3.494 on average, against 3.2 (sign-off bench ``test=workload``).
+     - Streams that meet in one bank wait up to eight grants for each stream served ahead, and the waiting port holds back its later requests to other banks (Silverton-VC slice specification, Hit pipeline).
 
-The two M7.W.2 markers of runs 11 and runs 12 at the sensor's via stacks are gone, and the drc check of runs 15 passed, with no M7.W.2 marker among those of its windows. The shift-mode hold miss of runs 11 has been gone since runs 12. A second ECO round on the rerouted wires was tried outside the flow and not kept, because its own reroute of every net lost its setup gain again.
+Some checks were not made in full. In runs 19 the DRC deck of sign-off ran on 105 of the die's 522 windows, and the 63,135 markers of the 18 rules that stock blocks also break were not judged. ASAP7 has no LVS deck, so the lvs check traced the GDS's metal and vias to the cells' pins and extracted no device, with the SRAMs and the sensor taken as their LEF pins. The crossings check searched the functional mode only. One set of RC rules serves every corner. Timing through the SRAMs and the power and drop figures are estimates (Power).
 
-Some checks were not made in full. In runs 15 the DRC deck of sign-off ran on 105 of the die's 522 windows, and the 64,648 markers of the 19 rules that stock blocks also break were not judged. ASAP7 has no LVS deck, so the lvs check traced the GDS's metal and vias to the cells' pins and extracted no device, with the SRAMs and the sensor taken as their LEF pins. In the release run of runs 15 that check passed all 7 of its items on the final GDS. The crossings check searched the functional mode only. One set of RC rules serves every corner. Timing through the SRAMs and the power and drop figures are estimates (Power).
-
-For the top level this means that the GDS of runs 15 has no short or open in the traced metal and no DRC marker in the windows checked, that the sensor's interface timing is met at every corner and its drop limit too, and that setup at SS, hold at FF, 95 slew pins at SS and the slew at two register clock pins at TT are not yet clean.
+For the top level this means that the GDS of runs 19 has no short or open in the traced metal and no DRC marker in the windows checked, that hold, slew, capacitance and the clock limits are met at every corner, that the sensor's interface timing is met at every corner and its drop limit too, and that setup at SS is not yet clean on 418 endpoints.

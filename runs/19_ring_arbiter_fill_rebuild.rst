@@ -63,9 +63,63 @@ The patch stage's detailed route reached zero violations, and the GDS was writte
            fail setup/func/SS: -0.10364 ns (at least 0), u_req_xbar.g_bank[6].replay_hold_q$_SDFF_PN0_/QN to u_bank_7.buffer_match[2]$_DFF_P_/D; 418 of 48492 endpoints miss, by 7.018 ns in all
    PASS  corners      11 of 11 items passed
 
-Every slew, capacitance and port buffer item passes at every corner in both modes, so the slew row is removed from the pending list. Hold is met at every corner in both modes. Setup misses only at SS in functional mode, by 103.6 ps on 418 endpoints with a TNS of 7.0 ns (runs 17: -105.8 ps on 1,479 endpoints, -31.2 ns). The worst path is the one of the clock stage, from the replay hold copy of bank 6 through a long wire into bank 7's store-buffer match compare, and its capture clock arrives 58 ps before its launch clock.
+Every slew, capacitance and port buffer item passes at every corner in both modes, so the slew row is removed from the pending list. Hold is met at every corner in both modes. Setup misses only at SS in functional mode, by 103.6 ps on 418 endpoints with a TNS of 7.0 ns (runs 17: -105.8 ps on 1,479 endpoints, -31.2 ns). The worst path is the one of the clock stage, from the replay hold copy of bank 6 through a long wire into bank 7's store-buffer match compare, and its capture clock arrives 72.4 ps before its launch clock (58.3 ps at the clock stage).
 
-Not yet run
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS="--record -j 6"`` ran in the project's working area at 7fd11fe, whose stage inputs have the content of dfb1a59's, on the build folder of this run. make found every stage up to date and ran only the checks. The whole ``signoff run`` took 94 minutes on 6 jobs and ended:
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed, 2836 s
+           fail setup/func/SS: -0.10364 ns (at least 0), u_req_xbar.g_bank[6].replay_hold_q$_SDFF_PN0_/QN to u_bank_7.buffer_match[2]$_DFF_P_/D; 418 of 48492 endpoints miss, by 7.018 ns in all
+   PASS  clocks       16 of 16 items passed, 5233 s
+   PASS  ir           2 of 2 items passed, 5386 s
+   PASS  routing      6 of 6 items passed, 5644 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_hit_elements_per_cycle: 3.122 (at least 3.2)
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN vc_slice (not signed off): 26 passed; open: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The two open checks fail only under their pending rows. Every other check passed: lock, size, design, structure, equiv (22,513 of 22,513 registers proved equal to the synthesized netlist), coverage (100% of lines and branches), bench (16 of 16), placement, lvs (7 of 7, no open of 120,115 nets and no short), gatesim (24 of 24), grid, drc (0 violations, on 105 of the die's 522 windows; 63,135 markers in 18 rules that stock blocks also break were not judged), rtl, mutants (86.7% and 85.0%), power (128.6 mW at TT on the workload), crossings (265 crossings, none unlisted), electrical (13 of 13), parasitics, corners, clocks, exceptions, constrained, sdc, macros, ir and routing (0 violations, 1,410,100 um of wire, 1,642,889 vias, no net above M7).
+
+Figures of the sign-off run:
+
+=============================== ===================================================================
+item                            runs 19
+=============================== ===================================================================
+setup, func                     -103.6 ps at SS on 418 of 48,492 endpoints (TNS -7.0 ns), +115.1 ps at TT, +194.4 ps at FF
+hold, func                      +15.1 ps at SS, +13.3 ps at TT, +6.8 ps at FF
+shift                           setup +770.5 ps at SS (recovery at the core reset synchronizer), hold as in func
+clock slew                      54.6 ps at TT (limit 60)
+port registers from the mean    31.5 ps on ``clk`` and 6.3 ps on ``ring_clk`` at SS (limit 47)
+ir at the bump offset (37.5,    VDD 2.44% (17.1 mV) at ``u_bank_7.u_tag.u_ram``, VSS 2.00% (14.0 mV) at ``u_bank_0.u_tag.u_ram``
+6.25)
+cells                           118,053 placed standard cells, 18,526.9 um2 of cells and 11,888.6 um2 of macros (61.7%)
+=============================== ===================================================================
+
+The project's own checks in the same ``make signoff`` passed: the target check 27 of 27 items (SLVT 17.7% of 118,053 cells; rails 2.44% and 2.00% against 2.5%; sensor pins 0.26% and 0.32% against 0.8%; 16 chains of 1,406 and 1,407 flops), the scan shift simulation 16 of 16 chains, the four-state reset simulation 12 of 12 outputs, and the clock report on the clock stage's database every item (skew 59.1 ps at SS). Each bad-input case printed its FAIL lines, and ``make signoff`` ended ``make signoff: every step passed``.
+
+The ir check fed the grid at the alignment where the sweep of runs 18 found the worst VDD drop. The sweep's worst VSS drop lies at another alignment, (25.0, 31.25) um. The ir check ran again at that alignment in a scratch clone whose sign-off configuration had its ``[power]`` sources from ``flow/vc_slice/bumps.tcl`` with ``BUMP_OFFSET_X=25.0 BUMP_OFFSET_Y=31.25`` (``signoff run --only ir``, not committed):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1023 s
+           note: static, with ideal supplies: VDD at the 120 points of power.sources; VSS at the 110 points of power.sources
+   drop/VDD 1.8634 % (at most 3), 13 mV at u_bank_0.u_tag.u_ram (40.24, 140.784)
+   drop/VSS 2.4263 % (at most 3), 17 mV at u_bank_0.u_tag.u_ram (40.24, 140.784)
+
+The project's target check on that run's voltage files (``CHECK_IR_DIR`` set to its ir folder) read 1.86% on VDD and 2.43% on VSS, against the slice's 2.5%, and 0.38% and 0.27% at the sensor pins, against 0.8%. At both alignments every rail and the sensor pins are within the slice's own limits.
+
+Views and integration figures
+-----------------------------
+
+``make views`` on the final database built every view, and each read-back passed: 1,167 pins of the LEF compared with the DEF, each timing model at SS, TT and FF with 14 unconstrained endpoints (the tied-low response bits and the reset pins), each SPEF with the netlist (41 drivers without a load, none unannotated) and 1,167 of 1,167 GDS labels. ``make check-views-bad-input`` printed ``FAIL lef_pins: rsp1_valid of the DEF is not in the LEF`` and ``FAIL gds_labels: pin rsp1_vld of the LEF has no label``. ``make pin-order`` wrote a table equal to the committed one.
+
+``scripts/integration_figures.tcl`` read the final database at SS, TT and FF, one corner a session. The integration notes carry its tables. At SS 62 endpoints fed from the network stop inputs miss setup, by up to 11.8 ps at a port's request clock-gate enable (``g_port[0].u_port.g_place[1].u_gate.u_icg/ENA`` from ``req0_valid``), and are part of the setup miss; every other port meets its budget at every corner.
+
+Setup at SS
 -----------
 
-The whole ``make signoff`` (with DRC, LVS, IR, equivalence, gate simulation, crossings and the project's own checks) has not run on this database, and the clocks check had not finished when this record was written. Sign-off's ir check at the worst bump alignment of runs 18 therefore has no figure on a routed database yet.
+The setup miss is the one of the clock stage. The worst path runs from ``u_req_xbar.g_bank[6].replay_hold_q`` through 21 cells to the store-buffer match compare of bank 7, with 935.5 ps of data path. Its launch clock arrives at 342.2 ps and its capture clock at 269.8 ps, 72.4 ps earlier, of which 9.3 ps of reconvergence pessimism comes back. The next paths end at the other match registers of banks 6 and 7, and at the replay hold copies from the miss unit's port select. Every cell on these paths is SLVT already, so the patch stage's threshold swaps found nothing to swap on them. No further repair was tried in this run.

@@ -266,13 +266,13 @@ Each row is one run of the flow or of sign-off that decided something. ``runs/si
      - n/a
      - 28,915 (placed)
      - 18_bump_alignment.rst
-   * - ring reset, bank order and fill buffer RTL (dfb1a59) from synthesis to GDS, with the narrowed shift exception; sign-off's timing checks (setup open, electrical clean)
+   * - ring reset, bank order and fill buffer RTL (dfb1a59) from synthesis to GDS, with the narrowed shift exception; make signoff: SIGNOFF OPEN, 26 passed, slack and goals open; make views
      - dfb1a59
-     - GDS; sign-off's timing checks only
+     - sign-off and views
      - 0.0 (placement, ideal clocks); -129.8 (clock stage); -59.0 (global route); -145.2 (routed, extracted); -84.8 (ECO database); -103.6 (final); -103.6 (signoff, SS)
      - -39,801 (clock stage); -51,476 (routed, extracted); -36,218 (ECO database); -6,779 (final); -7,018 (signoff)
-     - met (signoff)
+     - +6.8 (signoff, FF)
      - none
-     - 0 (route, ECO, patch)
+     - 0 (route, ECO, patch, signoff)
      - 30,602
      - 19_ring_arbiter_fill_rebuild.rst

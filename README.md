@@ -6,9 +6,9 @@ Silverton-VC is one slice of the shared vector cache of an eight-core vector pro
 
 The picture is the routed design of runs/19 (flow/vc_slice/picture.py on its GDS), drawn from the GDS with the signal layers only: M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 black. The SRAM columns across the north carry M6 and M7 over them, the four logic channels between the columns hold the bank logic, and the sensor is the clear block in the crossbar band. `doc/placement.png` shows the placement of runs/09 by unit: SRAMs blue, banks green, miss unit orange, ports and crossbars yellow, ring node and counters magenta, the rest grey.
 
-The design is **not signed off**. The RTL on main differs from that of the last layout: the ring node keeps the configuration and the counter copy right across a ring reset, the banks serve ports with a hold and lag order in place of the round robin, and the miss unit's line buffers turn over faster (specification, RTL freeze). The layout of this RTL, runs/19, was built from synthesis to the GDS at dfb1a59, and only sign-off's timing checks have run on it: setup misses by 103.6 ps at SS on 418 of 48,492 endpoints (TNS -7.0 ns), hold is met at every corner, and every slew, capacitance and port buffer item passes. The whole `make signoff` of runs/19 has not run. The last whole `signoff run` is that of runs/17, on the earlier RTL: the grant loop RTL (merged at dc06b0e) built from synthesis through the clock stage on its branch, then the route, ECO, patch, final and GDS stages and `make signoff` in a clone of dc06b0e with the patch stage of 58bcc76. It ended SIGNOFF FAIL with 24 checks passing: clocks failed only on its pending row for the clock slew at TT, which nothing failed under (57.2 ps against 60), so the row is removed; slack and electrical are open on their rows. Setup misses by 105.8 ps at SS on 1,479 of 48,003 endpoints (TNS -31.2 ns), from a port's head select through the miss unit's compare of the port heads to the arbiters' registered `replay_hold` copy, and meets at TT and FF. Hold is met. Electrical: 44 slew pins over at SS, 41 at TT and 43 at FF, the miss unit's beat-gate test enables, which that patch stage's long-wire buffers loaded; none over capacitance. Clocks: slew 57.2 ps at TT, port registers within 25.4 ps at SS. DRC is clean, and equiv, lvs, grid, ir, power, crossings, routing, bench, coverage, mutants and gatesim pass. The project's clock report on the clock stage of runs/17 misses its skew budget by more than before (97.0 ps at SS against 60). The patch stage on main (bbb4dea) gives a net's far pins one long-wire buffer before its slew repair and sizes the input port buffers on failing paths, and runs/19 is its first full run. The figures below that name runs/15 or runs/16 were not measured again in runs/17, and the function figures that name dfb1a59 come from `signoff run --only lock,design,bench,coverage,mutants` on that commit, which passed all five checks.
+The design is **not signed off**. runs/19 laid out the RTL on main (dfb1a59) from synthesis to the GDS, and `make signoff` on it ended SIGNOFF OPEN with 26 checks passing and two open on their pending rows: setup at SS misses by 103.6 ps on 418 of 48,492 endpoints (TNS -7.0 ns), and four unit-stride hit streams reach 3.122 elements a cycle at the worst of 16 sets of random bases against 3.2. Hold, clocks, electrical, ir at the worst bump alignment, drc, lvs, equiv, gatesim, crossings and every function check pass, and so do the project's own checks. The figures below come from runs/19 unless another run is named.
 
-From the clock stage on, signal wires are estimated at 0.203 fF/um and 36.8 ohm/um, as runs/13's routed extraction gave against the placement estimate (runs/14), and the ECO stage repairs slew and capacitance to 20% inside their limits. Setup at SS reads -168.7 ps at the clock stage, -221.9 ps on the routed extraction and -151.3 ps on the ECO repair's estimate, which the ECO stage's reroute of every net gives back (-204.9 ps at the final stage). runs/15 built the same stages as runs/14 from the same inputs: the figures are equal through the clock stage and differ by some picoseconds from global route on.
+From the clock stage on, signal wires are estimated at 0.203 fF/um and 36.8 ohm/um, as runs/13's routed extraction gave against the placement estimate (runs/14). Setup at SS in runs/19 reads 0.0 ps at placement with ideal clocks, -129.8 ps at the clock stage, -145.2 ps on the routed extraction, -54.2 ps on the ECO stage's repair estimate, -84.8 ps after its reroute of every net, -51.1 ps on the patch stage's estimate and -103.6 ps after its detailed route (runs/19 record).
 
 The RTL is frozen as of commit 3411c22. A later change needs a reason from a report, a review finding or a failing test. The changes made since, with their reasons, are listed in the specification (RTL freeze).
 
@@ -16,24 +16,24 @@ The RTL is frozen as of commit 3411c22. A later change needs a reason from a rep
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | runs/19, sign-off's timing checks on the final database: WNS -103.6 ps, 418 of 48,492 endpoints, TNS -7.0 ns, none at TT or FF; placement 0.0 ps with ideal clocks; clock stage -129.8 ps. runs/17, sign-off: WNS -105.8 ps, 1,479 of 48,003 endpoints, TNS -31.2 ns, none at TT or FF; placement -42.7 ps with ideal clocks; clock stage -111.4 ps; routed and extracted -130.9 ps; patch stage's swaps -84.2 ps on their estimate | runs/19 (dfb1a59), runs/17 (dc06b0e) |
-| hold at FF, 8 ps uncertainty | no negative slack | runs/19, sign-off's timing checks: met at every corner in both modes. runs/17, sign-off: met in both modes (+6.8 ps at FF); 941 hold cells in the ECO stage and 62 in the patch stage | runs/19, runs/17 |
-| clock tree | 60 ps clock slew at TT, port registers within 47 ps | sign-off: slew 57.2 ps at TT, port registers within 25.4 ps at SS (runs/17); own report on the clock stage's database of runs/19: skew 59.1 ps at SS against its 60 ps budget, latency 369.2 ps at SS, slew 58.6 ps at TT, port registers within 22.8 ps at SS (runs/17: skew 97.0 ps) | runs/17, runs/19 |
-| ring clock, asynchronous, 120 ps uncertainty | 4 ns | own report: skew 16.6 ps at SS, port registers within 4.1 ps | runs/15 |
-| port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; every output meets its budget at SS, the closest `fill_ready` by 4.1 ps; 1,524 endpoints whose worst path at SS starts at an input miss setup (`scripts/integration_figures.tcl`) | runs/15 |
-| hit latency | at most 6 cycles | 5 cycles | sign-off bench, runs/15 |
-| four unit-stride hit streams | at least 3.2 elements a cycle | not met: 3.122 at the worst of 16 sets of random bases and 3.494 on average (worst of 64 sets 3.122, mean 3.467); 3.981 holds only for bases that keep the four streams in different banks at every step | sign-off bench `test=workload`, RTL of dfb1a59 |
-| miss bandwidth in proportion to the entries | at least 0.088, 0.133 and 0.171 lines a cycle at 16, 24 and 32 entries | 0.0925, 0.1382 and 0.1756 with the banks at random (0.0927, 0.1382 and 0.1820 in turn) | bench `test=bandwidth`: sign-off bench at 16 entries, `make ci-entries` at 24 and 32 |
-| outline | 1.6:1, long side south, at most 51,600 um2 | 287.28 x 179.55 um (51,581 um2) | runs/15 (goals pass) |
-| starting utilization | 53% | 53.8% at synthesis | runs/15 |
-| SLVT share | at most 35% of cells | 17.3% of 119,720 cells | runs/15 |
-| scan | 16 chains within 5% | 1,386 and 1,387 flops | runs/15 |
-| size | about 50,000 placed cells | 107,574 synthesized at 16 entries, the smallest legal size | runs/01, runs/11 |
-| signals M1 to M7, grid M8 and M9 | | signals on M2 to M7, 1,384,069 um and 1,647,116 vias, no router violation in the route and ECO stages | runs/15 |
-| static IR drop | 3% per rail, 1% at the sensor pins; the slice's own limits 2.5% and 0.8% | at the worst bump alignment, estimated on the placed database: 2.41% on VDD, 2.40% on VSS, sensor pins 0.40% and 0.38%; sign-off with the sensor-anchored lattice on the final database: 1.98% and 1.85%, sensor pins 0.38% and 0.33% | runs/18, runs/15 |
-| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, clocks failing only on its stale pending row, slack and electrical open on their rows; DRC and LVS pass | runs/17 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | not met: sign-off WNS -103.6 ps on 418 of 48,492 endpoints, TNS -7.0 ns; +115.1 ps at TT, +194.4 ps at FF, met in shift | runs/19 |
+| hold at FF, 8 ps uncertainty | no negative slack | sign-off: +6.8 ps at FF, +13.3 ps at TT, +15.1 ps at SS, in both modes; 1,186 hold buffers in the ECO stage | runs/19 |
+| clock tree | 60 ps clock slew at TT, port registers within 47 ps | sign-off: slew 54.6 ps at TT, port registers within 31.5 ps at SS; own report on the clock stage's database: skew 59.1 ps at SS against its 60 ps budget, latency 369.2 ps at SS, slew 58.6 ps at TT, port registers within 22.8 ps at SS | runs/19 |
+| ring clock, asynchronous, 120 ps uncertainty | 4 ns | own report: skew 18.4 ps at SS, port registers within 6.1 ps; sign-off: port registers within 6.3 ps at SS | runs/19 |
+| port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; every output meets its budget at SS, the closest `fill_ready` by 45.8 ps; 62 endpoints behind the network stop inputs miss setup at SS by up to 11.8 ps, part of the setup miss; every port meets at TT and FF (`scripts/integration_figures.tcl`) | runs/19 |
+| hit latency | at most 6 cycles | 5 cycles | sign-off bench, runs/19 |
+| four unit-stride hit streams | at least 3.2 elements a cycle | not met: 3.122 at the worst of 16 sets of random bases and 3.494 on average (worst of 64 sets 3.122, mean 3.467 on dfb1a59); 3.981 holds only for bases that keep the four streams in different banks at every step | sign-off bench `test=workload`, runs/19 |
+| miss bandwidth in proportion to the entries | at least 0.088, 0.133 and 0.171 lines a cycle at 16, 24 and 32 entries | 0.0924, 0.1382 and 0.1756 with the banks at random (0.0927, 0.1382 and 0.1820 in turn) | bench `test=bandwidth`: sign-off bench of runs/19 at 16 entries, `make ci-entries` on dfb1a59 at 24 and 32 |
+| outline | 1.6:1, long side south, at most 51,600 um2 | 287.28 x 179.55 um (51,581 um2) | runs/19 |
+| starting utilization | 53% | 53.6% at synthesis | runs/19 |
+| SLVT share | at most 35% of cells | 17.7% of 118,053 cells | runs/19 |
+| scan | 16 chains within 5% | 1,406 and 1,407 flops, 22,504 in all | runs/19 |
+| size | about 50,000 placed cells | 106,217 synthesized and 118,053 placed at 16 entries, the smallest legal size | runs/19 |
+| signals M1 to M7, grid M8 and M9 | | signals on M2 to M7, 1,410,100 um and 1,642,889 vias, no router violation in the route, ECO and patch stages | runs/19 |
+| static IR drop | 3% per rail, 1% at the sensor pins; the slice's own limits 2.5% and 0.8% | sign-off's ir check on the final database at the bump alignment of the worst VDD drop, (37.5, 6.25) um: 2.44% on VDD, 2.00% on VSS, sensor pins 0.26% and 0.32%; at the alignment of the worst VSS drop, (25.0, 31.25) um, in a scratch run of the ir check alone: 1.86% and 2.43%, sensor pins 0.38% and 0.27% | runs/19; alignments from the sweep of runs/18 |
+| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks passing, slack and goals open on their pending rows; DRC and LVS pass | runs/19 |
 
-Function checks of the sign-off run of runs/15: bench 16 of 16 items, coverage 100% of lines and branches, mutants pass (86.7% and 90.0% caught), gatesim 24 of 24, and the final netlist is proved equal to the synthesized one and to the RTL. The project's own checks on the same database: scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, targets 25 of 25 (SLVT 17.3%, sensor pins 0.38% and 0.33% of drop), and the clock report, which fails only its skew budget (73.7 ps against 60); every bad-input case is caught.
+Function checks of the sign-off run of runs/19: bench 16 of 16 items, coverage 100% of lines and branches, mutants pass (86.7% and 85.0% caught), gatesim 24 of 24, and the final netlist is proved equal to the synthesized one and to the RTL. The project's own checks on the same database: scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, targets 27 of 27 (SLVT 17.7%, rails 2.44% and 2.00%, sensor pins 0.26% and 0.32%), and the clock report on the clock stage's database, every item; every bad-input case is caught.
 
 ## Release
 
