@@ -203,19 +203,23 @@ VSS   (12.5, 31.25)         x = 12.5 + 50 i,        24    120
 
 The ir check is static, with ideal supplies at these points, at TT. The drop is given as a share of the 0.7 V supply. The drops of the levels add. The chip limits of 3% on each rail and 1% at the sensor's supply pins cover the slice's own drop together with that of every level above it, down to the package. The slice keeps 2.5% and 0.8% as its own limits (Silverton-VC slice specification, Power grid), so at least 0.5% on each rail and 0.2% at the sensor are left to the levels above. Sign-off's ir check judges the rails at the locked 3%. The project's target check judges them at 2.5% and the sensor pins at 0.8%, on the voltages of that ir check.
 
-=========================== ========== =========== ================== ================== ====================
-drop                        chip limit slice limit sign-off at        ir check at        sweep, worst of all
-                                                   (37.5, 6.25)       (25.0, 31.25)      offsets (runs 18)
-=========================== ========== =========== ================== ================== ====================
-``VDD``                     3%         2.5%        2.44% (17.1 mV)    1.86% (13.0 mV)    2.41%
-``VSS``                     3%         2.5%        2.00% (14.0 mV)    2.43% (17.0 mV)    2.40%
-``VDD`` at the sensor pins  1%         0.8%        0.26% (1.84 mV)    0.38% (2.67 mV)    0.40%
-``VSS`` at the sensor pins  1%         0.8%        0.32% (2.21 mV)    0.27% (1.92 mV)    0.38%
-=========================== ========== =========== ================== ================== ====================
+The figures below are sign-off's ir check on the final database of runs 19, with the project's target check on its voltage files, at the four alignments where the sweep of runs 18 found the worst figure of each rail and of each sensor supply pin. The first row is the whole sign-off run, with the committed ``[power]`` sources. The other three are runs of the ir check alone, each in a scratch copy whose ``[power]`` sources ``flow/vc_slice/bumps.tcl`` wrote for that alignment; those configurations are not committed. The drop is given as a share of 0.7 V, with the chip limit and the slice limit of each column in the last two rows.
 
-The first two figure columns are sign-off's ir check on the final database of runs 19 and the project's target check on its voltage files. The column at (37.5, 6.25) um is the whole sign-off run, with the committed ``[power]`` sources. The column at (25.0, 31.25) um, the offset of the worst VSS drop in the sweep, is a run of the ir check alone in a scratch copy whose ``[power]`` sources ``flow/vc_slice/bumps.tcl`` wrote for that offset; that configuration is not committed. The worst rail figures lie at tag SRAMs, ``u_bank_7.u_tag.u_ram`` for VDD at (37.5, 6.25) um and ``u_bank_0.u_tag.u_ram`` otherwise. The load was 128.6 mW at TT on the workload.
+================ ================== ================== ================== ================== ==================
+alignment (um)   worst in the sweep ``VDD``            ``VSS``            ``VDD`` at the     ``VSS`` at the
+                                                                          sensor pins        sensor pins
+================ ================== ================== ================== ================== ==================
+(37.5, 6.25)     ``VDD``            2.44% (17.1 mV)    2.00% (14.0 mV)    0.26% (1.84 mV)    0.32% (2.21 mV)
+(25.0, 31.25)    ``VSS``            1.86% (13.0 mV)    2.43% (17.0 mV)    0.38% (2.67 mV)    0.27% (1.92 mV)
+(31.25, 43.75)   sensor ``VDD``     1.91% (13.3 mV)    1.93% (13.5 mV)    0.44% (3.06 mV)    0.28% (1.96 mV)
+(43.75, 18.75)   sensor ``VSS``     2.13% (14.9 mV)    1.91% (13.4 mV)    0.32% (2.27 mV)    0.41% (2.89 mV)
+chip limit                          3%                 3%                 1%                 1%
+slice limit                         2.5%               2.5%               0.8%               0.8%
+================ ================== ================== ================== ================== ==================
 
-The sweep of runs 18 is OpenROAD's analyze_power_grid on the placed database of 9671873 without timing repair, with sign-off's layer resistances, the workload's activity from sign-off's power check and placement parasitics, at 32 offsets. It is an estimate, and its worst sensor figures lie at offsets that sign-off did not run. The lattices anchored on the sensor, which earlier runs used (VDD origin at (29.74, 27.52) um), read 1.96% and 1.83% on the rails in the same sweep. The SRAMs and the sensor draw only what their Liberty views and the specification's figures give, and the activity comes from a simulation without cell delays, which leaves out glitch power. How the drop divides between M9, M8, the stacks and the rails was not measured.
+Every figure is within the slice's limits. The worst rail figures lie at tag SRAMs (``u_bank_N.u_tag.u_ram``). The load was 128.6 mW at TT on the workload.
+
+The sweep of runs 18 is OpenROAD's analyze_power_grid on the placed database of 9671873 without timing repair, with sign-off's layer resistances, the workload's activity from sign-off's power check and placement parasitics, at 32 offsets. It found 2.41% on VDD, 2.40% on VSS, 0.40% at the sensor's VDD pins and 0.38% at its VSS pins at the alignments above. It is an estimate that chose the alignments, and sign-off ran at those four only. The SRAMs and the sensor draw only what their Liberty views and the specification's figures give, and the activity comes from a simulation without cell delays, which leaves out glitch power. How the drop divides between M9, M8, the stacks and the rails was not measured.
 
 Thermal sensor
 --------------

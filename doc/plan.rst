@@ -290,7 +290,7 @@ The load is 16 x 1.8 mW + 8 x 0.6 mW = 33.6 mW in the SRAMs and 0.21 mW in the s
 
 The chip's limits are 3% of static drop on each rail and 1% at the sensor's supply pins. The slice keeps 2.5% on each rail and 0.8% at the sensor pins as its own limits, so that the levels above it keep at least 0.5% and 0.2%. Sign-off's ir check judges the rails at the locked 3%, and it takes no tighter limit from the slice's configuration. The project's target check therefore judges both slice limits on the voltages of that ir check.
 
-The sweep on the placed database of runs 18 found the worst offset of each figure: (37.5, 6.25) um for VDD (2.41%, at the tag SRAM of bank 7), (25.0, 31.25) um for VSS (2.40%), (31.25, 43.75) um for the sensor's VDD pins (0.40%) and (43.75, 18.75) um for its VSS pins (0.38%). These are estimates, because the placed database has no clock tree. On the final database of runs 19, sign-off's ir check at (37.5, 6.25) um read 2.44% on VDD and 2.00% on VSS, with 0.26% and 0.32% at the sensor pins, and a run of the ir check alone with the lattices at (25.0, 31.25) um read 1.86% and 2.43%, with 0.38% and 0.27%. Every figure is within the slice's limits. How the drop divides between M9, M8, the stacks and the rails was not measured.
+The sweep on the placed database of runs 18 found the worst offset of each figure: (37.5, 6.25) um for VDD (2.41%, at the tag SRAM of bank 7), (25.0, 31.25) um for VSS (2.40%), (31.25, 43.75) um for the sensor's VDD pins (0.40%) and (43.75, 18.75) um for its VSS pins (0.38%). These are estimates, because the placed database has no clock tree. On the final database of runs 19, sign-off's ir check at these four alignments read at worst 2.44% on VDD, 2.43% on VSS, 0.44% at the sensor's VDD pins and 0.41% at its VSS pins (Silverton-VC integration notes, Power). Every figure is within the slice's limits. How the drop divides between M9, M8, the stacks and the rails was not measured.
 
 RTL freeze
 ----------

@@ -93,24 +93,37 @@ setup, func                     -103.6 ps at SS on 418 of 48,492 endpoints (TNS 
 hold, func                      +15.1 ps at SS, +13.3 ps at TT, +6.8 ps at FF
 shift                           setup +770.5 ps at SS (recovery at the core reset synchronizer), hold as in func
 clock slew                      54.6 ps at TT (limit 60)
-port registers from the mean    31.5 ps on ``clk`` and 6.3 ps on ``ring_clk`` at SS (limit 47)
-ir at the bump offset (37.5,    VDD 2.44% (17.1 mV) at ``u_bank_7.u_tag.u_ram``, VSS 2.00% (14.0 mV) at ``u_bank_0.u_tag.u_ram``
-6.25)
+port registers from the mean    31.5 ps on ``clk`` (limit 47) and 6.3 ps on ``ring_clk`` (limit 200) at SS
+ir at (37.5, 6.25) um           VDD 2.44% (17.1 mV) at ``u_bank_7.u_tag.u_ram``, VSS 2.00% (14.0 mV) at ``u_bank_0.u_tag.u_ram``
 cells                           118,053 placed standard cells, 18,526.9 um2 of cells and 11,888.6 um2 of macros (61.7%)
 =============================== ===================================================================
 
 The project's own checks in the same ``make signoff`` passed: the target check 27 of 27 items (SLVT 17.7% of 118,053 cells; rails 2.44% and 2.00% against 2.5%; sensor pins 0.26% and 0.32% against 0.8%; 16 chains of 1,406 and 1,407 flops), the scan shift simulation 16 of 16 chains, the four-state reset simulation 12 of 12 outputs, and the clock report on the clock stage's database every item (skew 59.1 ps at SS). Each bad-input case printed its FAIL lines, and ``make signoff`` ended ``make signoff: every step passed``.
 
-The ir check fed the grid at the alignment where the sweep of runs 18 found the worst VDD drop. The sweep's worst VSS drop lies at another alignment, (25.0, 31.25) um. The ir check ran again at that alignment in a scratch clone whose sign-off configuration had its ``[power]`` sources from ``flow/vc_slice/bumps.tcl`` with ``BUMP_OFFSET_X=25.0 BUMP_OFFSET_Y=31.25`` (``signoff run --only ir``, not committed):
+The ir check fed the grid at the alignment where the sweep of runs 18 found the worst VDD drop. The sweep found the worst VSS drop and the worst drops at the sensor's two supply pins at three other alignments. The ir check ran at each of them in a scratch clone whose sign-off configuration had its ``[power]`` sources from ``flow/vc_slice/bumps.tcl`` with ``BUMP_OFFSET_X`` and ``BUMP_OFFSET_Y`` set to that alignment (``signoff run --only ir``, 4 jobs, two of them side by side; the configurations are not committed), and the project's target check read each run's voltage files (``CHECK_IR_DIR`` set to its ir folder):
 
 .. code-block:: text
 
-   PASS  ir           2 of 2 items passed, 1023 s
-           note: static, with ideal supplies: VDD at the 120 points of power.sources; VSS at the 110 points of power.sources
-   drop/VDD 1.8634 % (at most 3), 13 mV at u_bank_0.u_tag.u_ram (40.24, 140.784)
-   drop/VSS 2.4263 % (at most 3), 17 mV at u_bank_0.u_tag.u_ram (40.24, 140.784)
+   (25.0, 31.25)   PASS  ir   2 of 2 items passed, 1023 s
+     drop/VDD 1.8634 % (at most 3), 13 mV at u_bank_0.u_tag.u_ram (40.24, 140.784)
+     drop/VSS 2.4263 % (at most 3), 17 mV at u_bank_0.u_tag.u_ram (40.24, 140.784)
+   (31.25, 43.75)  PASS  ir   2 of 2 items passed, 946 s
+     drop/VDD 1.9061 % (at most 3), 13.3 mV at u_bank_3.u_tag.u_ram (104.24, 129.912)
+     drop/VSS 1.929 % (at most 3), 13.5 mV at u_bank_6.u_tag.u_ram (248.24, 140.784)
+   (43.75, 18.75)  PASS  ir   2 of 2 items passed, 910 s
+     drop/VDD 2.1289 % (at most 3), 14.9 mV at u_bank_6.u_tag.u_ram (248.24, 140.784)
+     drop/VSS 1.9123 % (at most 3), 13.4 mV at u_bank_4.u_tag.u_ram (184.24, 140.784)
 
-The project's target check on that run's voltage files (``CHECK_IR_DIR`` set to its ir folder) read 1.86% on VDD and 2.43% on VSS, against the slice's 2.5%, and 0.38% and 0.27% at the sensor pins, against 0.8%. At both alignments every rail and the sensor pins are within the slice's own limits.
+================ ======= ======= =========== ===========
+alignment (um)   VDD     VSS     sensor VDD  sensor VSS
+================ ======= ======= =========== ===========
+(37.5, 6.25)     2.44%   2.00%   0.26%       0.32%
+(25.0, 31.25)    1.86%   2.43%   0.38%       0.27%
+(31.25, 43.75)   1.91%   1.93%   0.44%       0.28%
+(43.75, 18.75)   2.13%   1.91%   0.32%       0.41%
+================ ======= ======= =========== ===========
+
+At every alignment the rails are within the slice's 2.5% and the sensor pins within its 0.8%. The sensor's VDD pins read 0.44% at (31.25, 43.75) um, against 0.40% in the sweep's estimate on the placed database.
 
 Views and integration figures
 -----------------------------
@@ -122,4 +135,4 @@ Views and integration figures
 Setup at SS
 -----------
 
-The setup miss is the one of the clock stage. The worst path runs from ``u_req_xbar.g_bank[6].replay_hold_q`` through 21 cells to the store-buffer match compare of bank 7, with 935.5 ps of data path. Its launch clock arrives at 342.2 ps and its capture clock at 269.8 ps, 72.4 ps earlier, of which 9.3 ps of reconvergence pessimism comes back. The next paths end at the other match registers of banks 6 and 7, and at the replay hold copies from the miss unit's port select. Every cell on these paths is SLVT already, so the patch stage's threshold swaps found nothing to swap on them. No further repair was tried in this run.
+The worst path is that of the clock stage. It runs from ``u_req_xbar.g_bank[6].replay_hold_q`` through 21 cells to the store-buffer match compare of bank 7, with 935.5 ps of data path. Its launch clock arrives at 342.2 ps and its capture clock at 269.8 ps, 72.4 ps earlier, of which 9.3 ps of reconvergence pessimism comes back. The next paths end at the other match registers of banks 6 and 7, and at the replay hold copies from the miss unit's port select. Every cell on these paths is SLVT already, so threshold swaps, the patch stage's only setup repair, cannot speed them. No further repair was tried in this run.

@@ -30,10 +30,10 @@ The RTL is frozen as of commit 3411c22. A later change needs a reason from a rep
 | scan | 16 chains within 5% | 1,406 and 1,407 flops, 22,504 in all | runs/19 |
 | size | about 50,000 placed cells | 106,217 synthesized and 118,053 placed at 16 entries, the smallest legal size | runs/19 |
 | signals M1 to M7, grid M8 and M9 | | signals on M2 to M7, 1,410,100 um and 1,642,889 vias, no router violation in the route, ECO and patch stages | runs/19 |
-| static IR drop | 3% per rail, 1% at the sensor pins; the slice's own limits 2.5% and 0.8% | sign-off's ir check on the final database at the bump alignment of the worst VDD drop, (37.5, 6.25) um: 2.44% on VDD, 2.00% on VSS, sensor pins 0.26% and 0.32%; at the alignment of the worst VSS drop, (25.0, 31.25) um, in a scratch run of the ir check alone: 1.86% and 2.43%, sensor pins 0.38% and 0.27% | runs/19; alignments from the sweep of runs/18 |
+| static IR drop | 3% per rail, 1% at the sensor pins; the slice's own limits 2.5% and 0.8% | sign-off's ir check on the final database at the four bump alignments where the sweep of runs/18 found the worst figure of each rail and sensor pin: worst 2.44% on VDD (whole sign-off run), 2.43% on VSS, 0.44% at the sensor's VDD pins and 0.41% at its VSS pins (runs of the ir check alone in scratch copies) | runs/19 |
 | DRC, LVS, sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks passing, slack and goals open on their pending rows; DRC and LVS pass | runs/19 |
 
-Function checks of the sign-off run of runs/19: bench 16 of 16 items, coverage 100% of lines and branches, mutants pass (86.7% and 85.0% caught), gatesim 24 of 24, and the final netlist is proved equal to the synthesized one and to the RTL. The project's own checks on the same database: scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, targets 27 of 27 (SLVT 17.7%, rails 2.44% and 2.00%, sensor pins 0.26% and 0.32%), and the clock report on the clock stage's database, every item; every bad-input case is caught.
+Function checks of the sign-off run of runs/19: bench 16 of 16 items, coverage 100% of lines and branches, mutants pass (86.7% and 85.0% caught), gatesim 24 of 24, and the final netlist is proved equal to the synthesized one and to the RTL. The project's own checks on the same database: scan shift 16 of 16 chains, four-state reset simulation 12 of 12 outputs known, targets 27 of 27 (SLVT 17.7%, rails 2.44% and 2.00%, sensor pins 0.26% and 0.32% at the committed bump alignment), and the clock report on the clock stage's database, every item; every bad-input case is caught.
 
 ## Release
 
