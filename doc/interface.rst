@@ -104,14 +104,14 @@ a store, then a load of its element from another port            the load return
 two requests to one element from different ports, neither        the order is free; exactly one of the two orders is seen, by every later load and by memory
 accepted after the other's response was taken
 requests to one bank from several ports                          the bank keeps serving the port it served last for up to eight
-                                                                 requests in a row, then serves first the port whose head has
-                                                                 waited longest, with ties in round robin order (specification,
-                                                                 Issue rules). Port 0 is first after a core reset. The count of
-                                                                 a hold is kept through cycles in which the bank grants no port
-                                                                 and ends only with a grant to another port or the eighth grant.
-                                                                 While the request is its port's head in every cycle and no issue
-                                                                 rule holds it, at most 411 requests of other ports to that bank
-                                                                 are issued ahead of it.
+                                                                 requests in a row, and then serves first the port with the
+                                                                 largest lag (specification, Issue rules), which can be the same
+                                                                 port again; ties in round robin order. Port 0 is first after a
+                                                                 core reset. The count of a hold is kept through cycles in which
+                                                                 the bank grants no port and ends only with a grant to another
+                                                                 port or the eighth grant. While the request is its port's head
+                                                                 in every cycle and no issue rule holds it, at most 411 requests
+                                                                 of other ports to that bank are issued ahead of it.
 responses of one port                                            any order
 a load to a line in flight (missed earlier, fill not finished)    merged; answered when the fill writes its element, with a value allowed by the two rows above
 a store to a line in flight                                      written through at once, acknowledged, and applied to the line when it is filled

@@ -58,7 +58,7 @@ edge register              work in the cycle that ends at this edge
 5                          the network stop takes the response
 ==== ===================== ================================================================================
 
-A port presents one head a cycle, in order, and a port whose head waits for a bank holds back its own later requests to other banks. A bank keeps serving the port it served last for up to eight grants in a row (one line of a unit-stride stream), and then serves first the port whose head has waited longest (Issue rules). Two unit-stride streams that meet in a bank are usually served one line after the other, and the stream that waited then trails the other by up to one line. A stream waits up to eight cycles for each stream served ahead of it, and a hold carried over from an earlier partial run can end within a line.
+A port presents one head a cycle, in order, and a port whose head waits for a bank holds back its own later requests to other banks. A bank keeps serving the port it served last for up to eight grants in a row (one line of a unit-stride stream), and then serves first the port with the largest lag (Issue rules). Two unit-stride streams that meet in a bank are usually served one line after the other, and the stream that waited then trails the other by up to one line. A stream waits up to eight cycles for each stream served ahead of it, and a hold carried over from an earlier partial run can end within a line.
 
 The workload run of the testbench (``test=workload``) gives two figures. For streams whose bases keep them in different banks at every step, 4 x 1,024 elements are divided by the cycles from the edge at which the first request can be accepted to the last response edge, both counted, which gives 3.981 elements a cycle. That figure holds only for such bases. For four streams of 32 lines from random bases, 4 x 256 elements are divided by the cycles from the first response edge of the set to its last, both counted. The run's 16 base sets give 3.122 at the worst set and 3.494 on average, and 64 sets (``+base_sets=64``) give 3.122 and 3.467 (RTL of dfb1a59). The slice therefore misses the 3.2 of the requirements at the worst base set. The limit is set by streams that still meet in a bank after a hold, because the lag order chooses one stream at a time and cannot move a stream's later lines to another bank.
 
@@ -77,7 +77,7 @@ The port order is a register of each bank that holds, for every two ports, which
 
 A cycle in which the bank grants no port head leaves the port served last, its count and its hold unchanged. After a core reset port 3 counts as served last with no hold, every lag is zero and the order is 0, 1, 2, 3.
 
-Each port has one lag, from 0 to 127, shared by the eight banks. A head waited in a cycle if the port presented it (a skid buffer head or a replay slot) and no bank granted it. At each edge the lag of a port that presents no head becomes zero. Otherwise it rises by one if the head waited in the cycle before that edge and some port's lag is zero, and falls by one if it did not wait and no lag is zero, and else it holds. It does not rise past 127. The lag is therefore the cycles that the head waited less the least lag of the four, and the order uses it two edges late.
+Each port has one lag, from 0 to 127, shared by the eight banks. A head waited in a cycle if the port presented it (a skid buffer head or a replay slot) and no bank granted it. At each edge the lag of a port that presents no head becomes zero. Otherwise it rises by one if the head waited in the cycle before that edge and some port's lag is zero, and falls by one if it did not wait and no lag is zero, and else it holds. It does not rise past 127. The lag therefore counts the cycles that the port's heads waited since it last presented none, less the least lag of the four, and the order uses it two edges late.
 
 A port head that is presented and allowed by every rule below in every cycle is issued after a bounded number of grants to other ports. The holder takes at most eight more, and every other port that goes ahead of it closes its lag lead by one with each of its own grants, since the waiting head gains lag and the served one does not. A lead is at most 127 and the order is two edges late, so each other port takes at most 127 + 2 + 8 grants ahead of it, 411 grants for the three. A cycle in which a rule below holds the head, or its port presents its replay slot ahead of it, can let one more hold of up to eight grants begin, so with k such cycles the bound is 411 + 8k grants plus the k cycles and the fill operations. A cycle in which the port presents no head sets its lag to zero and starts the count again. Plain round robin had a bound of three grants. The bound was derived by hand and not searched.
 

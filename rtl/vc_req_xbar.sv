@@ -49,7 +49,7 @@ module vc_req_xbar
 
   logic [BANKS-1:0][PORTS-1:0] grant;
 
-  // lag of each port, the cycles its head has waited less the least of the four
+  // lag of each port, the cycles its heads waited since it last presented none, less the least of the four
   logic [PORTS-1:0] waited;
   logic [PORTS-1:0] head_present;
   logic [6:0]       lag [PORTS];
