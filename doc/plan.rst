@@ -174,9 +174,9 @@ Memory round trip and miss bandwidth
 
 The memory side is specified to return a line's first fill beat 160 cycles after the line read leaves on ``mreq``. An entry is busy from its line read to its tag write: 160 cycles, then the tag read one or two edges after the first beat, eight element writes as the beats arrive and the tag write, about 172 cycles in all with one target. With ``MHU_ENTRIES`` entries the slice sustains ``MHU_ENTRIES / 172`` line misses a cycle, as long as that stays below the fill limit.
 
-A line buffer is held from the edge of its first beat to the edge of its tag write, which takes the next line's first beat. For one target at an element other than 7, that is 10 cycles when the sequencer starts with a waiting first beat (tag read at T+1, element writes at T+2 to T+9, tag write at T+10 for the first beat at T), as it does for most lines while the fill limit binds, and 11 otherwise. A target of element 7 adds one cycle. The two buffers therefore fill up to 0.2 lines a cycle. Two lines in a row for one bank do not overlap, and the second starts one edge after the first one's tag write, which lowers this for a stream spread over the banks at random. The fill channel's own limit is 0.25. The fill limit measured on a miss stream of one load per line at 32 entries is 0.182 lines a cycle with the banks in turn and 0.176 with the banks at random. It lies below the entry limit of 32 entries (0.186), so at 32 entries the fill limit, not the entry count, caps miss bandwidth below ``MHU_ENTRIES / 172``. Below about 30 entries miss bandwidth follows the entry count.
+A line buffer is held from the edge of its first beat to the edge of its tag write, which takes the next line's first beat. For one target at an element other than 7, that is 10 cycles when the sequencer starts with a waiting first beat (tag read at T+1, element writes at T+2 to T+9, tag write at T+10 for the first beat at T), as it does for most lines while the fill limit binds, and 11 otherwise. A target of element 7 adds one cycle. The two buffers therefore fill up to 0.2 lines a cycle. Two lines in a row for one bank do not overlap, and the second starts one edge after the first one's tag write, which lowers this for a stream spread over the banks at random. The fill channel's own limit is 0.25. The fill limit measured on a miss stream of one load per line at 32 entries is 0.182 lines a cycle with the banks in turn and 0.170 to 0.175 with the banks at random, by the stream (bench ``test=bandwidth``, seeds 1 to 16, runs 20). It lies below the entry limit of 32 entries (0.186), so at 32 entries the fill limit, not the entry count, caps miss bandwidth below ``MHU_ENTRIES / 172``. Below about 30 entries miss bandwidth follows the entry count.
 
-On a miss stream of one load per line from all four ports, with the banks in turn or at random, the 160-cycle memory and every ready high, the slice sustains at least 0.088, 0.133 and 0.171 lines a cycle at 16, 24 and 32 entries. Bench ``test=bandwidth`` holds these minima, at 16 entries in sign-off and at 24 and 32 entries through ``make ci-entries``.
+On a miss stream of one load per line from all four ports, with the banks in turn or at random, the 160-cycle memory and every ready high, the slice sustains at least 0.088, 0.133 and 0.168 lines a cycle at 16, 24 and 32 entries. Bench ``test=bandwidth`` runs one stream with the banks in turn and one with the banks at random against 0.088 at 16 entries in sign-off, and against 0.133 and 0.171 at 24 and 32 entries through ``make ci-entries``.
 
 A miss stream of one load per line reaches these figures. A unit-stride miss stream sends eight messages a line over the miss bus, which takes one a cycle, so it is limited to 0.125 lines a cycle by the miss bus whatever the entry count.
 

@@ -276,3 +276,13 @@ Each row is one run of the flow or of sign-off that decided something. ``runs/si
      - 0 (route, ECO, patch, signoff)
      - 30,602
      - 19_ring_arbiter_fill_rebuild.rst
+   * - miss bandwidth bench (``test=bandwidth``) at 16, 24 and 32 entries, seeds 1 to 16: 32 entries 0.1703 to 0.1753 with the banks at random, seed 9 below the bench's 0.171
+     - 1ec6f49
+     - bench only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20_miss_bandwidth_streams.rst
