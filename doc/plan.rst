@@ -205,7 +205,7 @@ configuration                    to clk     held register, toggle request throug
 counter snapshot                 to ring    held register, toggle request and toggle acknowledgement through ``vc_sync``
 ================================ ========== =============================================================
 
-Clock tree. The ``clk`` pin drives a bare wire down the trunk gap to the root buffer at the top of the crossbar band. A spine along the top of the band carries the root's output to two half buffers and from each to two quarter buffers, one at the mouth of each channel, so that every quarter is 72 um plus 35 um of wire from the root. A quarter serves its channel and the part of the band below it. Below a quarter, branch and twig buffers stand at the centroids of groups of about eight, which are found by recursive bisection by count. A leaf is a clock gate or a buffer at the centroid of a compact cluster of register clock pins (at most 28 pins, 100 um of half perimeter and 28 fF of estimated load), and it drives the cluster with no cell between. A clock gate whose registers spread over more than one cluster is cloned with the same enable and test enable, and each clone takes one cluster. Each SRAM clock pin has a leaf buffer of its own in front of the pin, just outside the halo. Every register and SRAM clock pin is therefore exactly six cells below the port (root, half, quarter, branch, twig and leaf), and an SRAM is level with its bank's issue and result registers. The ring clock's root buffer stands in the core at the ``ring_clk`` pin and drives one hub buffer at the centroid of the ring leaves, which feeds them; the sensor's clock pin has a leaf buffer of its own, as an SRAM's has. With the root at the leaves' centroid (runs 09 and 10) the port drove the whole wire from the west edge, and the root's input saw 416 ps of slew at SS. Tree cells are LVT. Each takes the smallest size with at most 2.5 fF of estimated load per unit of drive (5 fF for a clock gate), and the sizes are then balanced level by level at SS against the clock's mean arrival, one size step a round, and upsized wherever a load sees more than 50 ps of slew at SS. Balancing on means does not bound the spread, so a last pass takes each leaf's earliest and latest sink: a leaf whose latest sink lies more than 25 ps after its clock's mean takes a larger size, and one whose earliest lies more than 25 ps before it a smaller one, within the slew bound. It resized 10 leaves in runs 11 and left a spread of 70.6 ps by the stage's own estimate (73.6 ps by the clock report), because the late leaves are the largest clock gate already (about 50 ps of gate delay at nine loads) and the early ones the smallest; the same pass extended to the twigs and branches, tried on the same placement, widened the stage's estimate to 80.6 ps. The cloned gates' test enables join their original's net, which case analysis holds constant in the functional mode, so the stage's electrical repair lifts the case analysis on ``scan_en`` and ``test_mode`` while it runs. The bound is 10 ps under the limit because legalization and hold repair move loads after balancing (the trial below used 60 ps). The wires are estimated with M5's resistance and capacitance.
+Clock tree. The ``clk`` pin drives a bare wire down the trunk gap to the root buffer at the top of the crossbar band. A spine along the top of the band carries the root's output to two half buffers and from each to two quarter buffers, one at the mouth of each channel, so that every quarter is 72 um plus 35 um of wire from the root. A quarter serves its channel and the part of the band below it. Below a quarter, branch and twig buffers stand at the centroids of groups of about eight, which are found by recursive bisection by count. A leaf is a clock gate or a buffer at the centroid of a compact cluster of register clock pins (at most 28 pins, 100 um of half perimeter and 28 fF of estimated load), and it drives the cluster with no cell between. A clock gate whose registers spread over more than one cluster is cloned with the same enable and test enable, and each clone takes one cluster. Each SRAM clock pin has a leaf buffer of its own in front of the pin, just outside the halo. Every register and SRAM clock pin is therefore exactly six cells below the port (root, half, quarter, branch, twig and leaf), and an SRAM is level with its bank's issue and result registers. The ring clock's root buffer stands in the core at the ``ring_clk`` pin and drives one hub buffer at the centroid of the ring leaves, which feeds them; the sensor's clock pin has a leaf buffer of its own, as an SRAM's has. With the root at the leaves' centroid (runs 09 and 10) the port drove the whole wire from the west edge, and the root's input saw 416 ps of slew at SS. The ring node lies by the east edge, so the root drives about 280 um of wire to the hub; the patch stage puts two repeaters on that wire (below). Tree cells are LVT. Each takes the smallest size with at most 2.5 fF of estimated load per unit of drive (5 fF for a clock gate), and the sizes are then balanced level by level at SS against the clock's mean arrival, one size step a round, and upsized wherever a load sees more than 50 ps of slew at SS. Balancing on means does not bound the spread, so a last pass takes each leaf's earliest and latest sink: a leaf whose latest sink lies more than 25 ps after its clock's mean takes a larger size, and one whose earliest lies more than 25 ps before it a smaller one, within the slew bound. It resized 10 leaves in runs 11 and left a spread of 70.6 ps by the stage's own estimate (73.6 ps by the clock report), because the late leaves are the largest clock gate already (about 50 ps of gate delay at nine loads) and the early ones the smallest; the same pass extended to the twigs and branches, tried on the same placement, widened the stage's estimate to 80.6 ps. The cloned gates' test enables join their original's net, which case analysis holds constant in the functional mode, so the stage's electrical repair lifts the case analysis on ``scan_en`` and ``test_mode`` while it runs. The bound is 10 ps under the limit because legalization and hold repair move loads after balancing (the trial below used 60 ps). The wires are estimated with M5's resistance and capacitance.
 
 The tree's share of the period follows from what a register-to-register path loses to it: the difference between its launch and capture arrivals, and through the 5% derates a tenth of the latency below the last cell that both share. Inside one quarter the shared part (port, root, half and quarter) is about 150 ps at SS.
 
@@ -249,7 +249,7 @@ Setup is repaired once the tree is built, on the worst fifth of the failing endp
 
 The ECO stage repairs the routed database on its own extraction at SS and FF. It repairs slew and capacitance without the two smallest buffers, puts back a buffer at every port that lost one (setup repair removes buffers at ports), repairs setup on the worst 5% of failing endpoints with the tree's cells and the port buffers held, and repairs hold 10 ps past zero at FF. Every signal net is then routed again from its guides, except the clock nets none of whose cells the repair changed, which keep their wires.
 
-The patch stage repairs what the ECO stage's route leaves, on the extraction of the ECO database at SS, TT and FF. It repairs slew 20% and capacitance 10% inside their limits with the case analysis on ``scan_en`` and ``test_mode`` lifted. Before that repair, the load pins of a net that lie more than 40 um from its driver and read over 256 ps (80% of the libraries' 320 ps) on the extraction take one BUFx12f, half way from the driver to their centre, since repair_design judges a net that it changes on the estimate, which is under a long wire on the lower layers (runs 16: ``wire1166/A`` at 390.3 ps at SS, 90 um and 7.9 kohm from its driver). A buffer for each far pin, after the repair, loaded the test-enable nets instead (runs 17: 44 slew pins over at SS). Each input port buffer on a failing setup path becomes a BUFx6f of the SLVT flavour, since the ECO stage's BUFx2 at the pin drives the whole wire to the logic (runs 17: ``port_buffer_82`` from ``rsp0_ready``, 29.3 fF, 108.7 ps and 238.5 ps of slew at SS on the worst path of the ECO extraction). It repairs setup with the tree's cells and the port buffers held, gives each leaf gate or buffer whose register clock pins see more than 55 ps of slew at TT the next size of the clock stage's ladder (ICGx8DC after ICGx5), legalized, as the port buffers are, with the cells within 3 um of it free to move so that it stays at its registers (runs 16: with every other cell held, ICGx8DC gates moved 11 to 13 um and a far register read 65.6 ps at TT), and repairs hold 8 ps past zero at FF. A swap between flavours keeps the cell's outline and pins. Only new and widened cells are legalized, and the global route is incremental, so only the nets whose pins changed or moved get new guides. Every net is then routed again in detail from its guide, because the detailed router does not keep the other nets' wires around a change (runs 16: 5.8 million violations in its first pass, then a broken net).
+The patch stage repairs what the ECO stage's route leaves, on the extraction of the ECO database at SS, TT and FF. It repairs slew 30% and capacitance 10% inside their limits with the case analysis on ``scan_en`` and ``test_mode`` lifted. The slew margin is 30% because sign-off reads the slew at the end of a long wire up to 28% higher than the stage's extraction does (``ring_clk_hub/A``: 290.8 ps at SS on the extraction of the routed database of runs 21, 372.4 ps in sign-off on the layout of bb1892a). Before that repair, the load pins of a net that lie more than 40 um from its driver and read over 224 ps (70% of the libraries' 320 ps) on the extraction take one BUFx12f, half way from the driver to their centre, since repair_design judges a net that it changes on the estimate, which is under a long wire on the lower layers (runs 16: ``wire1166/A`` at 390.3 ps at SS, 90 um and 7.9 kohm from its driver). A buffer for each far pin, after the repair, loaded the test-enable nets instead (runs 17: 44 slew pins over at SS). A net that an input pin drives is judged from the pin, since the SDC's BUFx4 at the pin drives the whole wire to the first cell (``wire1755/A`` 99 um from ``ring_in_payload[32]``, 320.2 ps at SS on the layout of bb1892a). A clock net whose load reads over the same bound takes BUFx12f repeaters of the LVT flavour, evenly spaced on the line from its driver to the load, one for each 100 um of distance beyond the first, since the clock stage sizes the tree on an estimate of M5 wires (``ring_clk_hub/A`` 280 um from ``ring_clk_root``, 372.4 ps at SS on the layout of bb1892a). Each input port buffer on a failing setup path becomes a BUFx6f of the SLVT flavour, since the ECO stage's BUFx2 at the pin drives the whole wire to the logic (runs 17: ``port_buffer_82`` from ``rsp0_ready``, 29.3 fF, 108.7 ps and 238.5 ps of slew at SS on the worst path of the ECO extraction). It repairs setup with the tree's cells and the port buffers held, gives each leaf gate or buffer whose register clock pins see more than 55 ps of slew at TT the next size of the clock stage's ladder (ICGx8DC after ICGx5), legalized, as the port buffers are, with the cells within 3 um of it free to move so that it stays at its registers (runs 16: with every other cell held, ICGx8DC gates moved 11 to 13 um and a far register read 65.6 ps at TT), and repairs hold 8 ps past zero at FF. A swap between flavours keeps the cell's outline and pins. Only new and widened cells are legalized, and the global route is incremental, so only the nets whose pins changed or moved get new guides. Every net is then routed again in detail from its guide, because the detailed router does not keep the other nets' wires around a change (runs 16: 5.8 million violations in its first pass, then a broken net).
 
 Configuration. A ring write of CONFIG updates the held register and toggles the request at the edge that takes the packet. The core copies the held register when its synchronized request changes, and copies it unconditionally in the third cycle of its tag walk. A copy that coincides with a ring write may take a mixed value for one period, but the write's own toggle is seen afterwards and the value is copied again.
 

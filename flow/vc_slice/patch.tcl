@@ -95,11 +95,16 @@ unset_case_analysis $case_held
 # changes on the estimate, which is under a long wire on the lower layers
 # (runs 16: wire1166/A at 390.3 ps at SS, 90 um and 7.9 kohm from its
 # driver), and a buffer for each far pin loads a net with many (runs 17: 47
-# test-enable pins over the limit behind the extra inputs).
+# test-enable pins over the limit behind the extra inputs). A net that an
+# input pin drives is judged from the pin. The margin is 30%, since sign-off
+# reads the slew at the end of a long wire up to 28% higher than this
+# extraction does (ring_clk_hub/A: 290.8 ps at SS here on the routed
+# database of runs 21, 372.4 ps in sign-off on the layout of bb1892a;
+# wire1755/A, 99 um from ring_in_payload[32], 320.2 ps in sign-off).
 # the cell libraries' max_transition
 set max_slew_ps 320
 set long_wire_buffer BUFx12f_ASAP7_75t_R
-set slew_bound [expr {0.8 * $max_slew_ps}]
+set slew_bound [expr {0.7 * $max_slew_ps}]
 set long_wire_buffers 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
@@ -109,12 +114,20 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
+      lassign [$iterm getAvgXY] - dx dy
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver $bterm
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set dx [$box xCenter]
+      set dy [$box yCenter]
     }
   }
   if {$driver eq "NULL"} {
     continue
   }
-  lassign [$driver getAvgXY] - dx dy
   set far {}
   set sx 0
   set sy 0
@@ -147,7 +160,70 @@ foreach net [$block getNets] {
   incr long_wire_buffers
 }
 puts "$long_wire_buffers long-wire buffers"
-repair_design -slew_margin 20 -cap_margin 10
+
+# A clock net whose load reads over the same bound at SS on the extracted
+# wire takes repeaters of the tree's flavour, evenly spaced on the line from
+# its driver to the load, one for each 100 um of distance beyond the first.
+# The clock stage sizes the tree on an estimate of M5 wires, and the ring
+# clock's root at the west pin drives 280 um to the hub at the ring node by
+# the east edge (sign-off on the layout of bb1892a: ring_clk_hub/A 372.4 ps
+# at SS, 369.5 ps at TT).
+set clock_repeater BUFx12f_ASAP7_75t_L
+set clock_repeater_pitch 100000
+set clock_repeaters 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] - dx dy
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins [$iterm getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_bound} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - lx ly
+    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    set count [expr {max(1, int(ceil(double($distance) / $clock_repeater_pitch)) - 1)}]
+    puts [format "clock wire %s to %s: %.1f ps, %.1f um, %d repeaters" [$net getName] [$iterm getName] $slew [expr {$distance / 1000.0}] $count]
+    set load $iterm
+    for {set step $count} {$step >= 1} {incr step -1} {
+      set x [expr {($dx + ($lx - $dx) * $step / double($count + 1)) / 1000.0}]
+      set y [expr {($dy + ($ly - $dy) * $step / double($count + 1)) / 1000.0}]
+      insert_buffer -buffer_cell $clock_repeater -load_pins [get_pins [$load getName]] -location [list $x $y] -buffer_name patch_clock_$clock_repeaters
+      foreach term [[$load getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+          set repeater [$term getInst]
+        }
+      }
+      [[$repeater findITerm Y] getNet] setSigType CLOCK
+      lappend held $repeater
+      set load [$repeater findITerm A]
+      incr clock_repeaters
+    }
+  }
+}
+puts "$clock_repeaters clock repeaters"
+
+repair_design -slew_margin 30 -cap_margin 10
+foreach pin [lrange [lsort -real -decreasing -index 0 [lmap pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  list [get_property $pin slew_max] [get_full_name $pin]
+}]] 0 9] {
+  puts [format "slew at SS after repair %.1f ps at %s" {*}$pin]
+}
 set_case_analysis 0 $case_held
 unset_dont_use $small_buffers
 
