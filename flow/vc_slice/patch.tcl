@@ -96,11 +96,10 @@ unset_case_analysis $case_held
 # (runs 16: wire1166/A at 390.3 ps at SS, 90 um and 7.9 kohm from its
 # driver), and a buffer for each far pin loads a net with many (runs 17: 47
 # test-enable pins over the limit behind the extra inputs). A net that an
-# input pin drives is judged from the pin. The margin is 30%, since sign-off
-# reads the slew at the end of a long wire up to 28% higher than this
-# extraction does (ring_clk_hub/A: 290.8 ps at SS here on the routed
-# database of runs 21, 372.4 ps in sign-off on the layout of bb1892a;
-# wire1755/A, 99 um from ring_in_payload[32], 320.2 ps in sign-off).
+# input pin drives is judged from the pin. The margin is 30%, since the hold
+# repair and the route below change nets after this repair (wire1755/A, 99
+# um from ring_in_payload[32]: 104.1 ps at SS on the ECO database of runs
+# 21, 320.2 ps in sign-off after the patch stage of bb1892a).
 # the cell libraries' max_transition
 set max_slew_ps 320
 set long_wire_buffer BUFx12f_ASAP7_75t_R
@@ -166,8 +165,8 @@ puts "$long_wire_buffers long-wire buffers"
 # its driver to the load, one for each 100 um of distance beyond the first.
 # The clock stage sizes the tree on an estimate of M5 wires, and the ring
 # clock's root at the west pin drives 280 um to the hub at the ring node by
-# the east edge (sign-off on the layout of bb1892a: ring_clk_hub/A 372.4 ps
-# at SS, 369.5 ps at TT).
+# the east edge (ring_clk_hub/A: 391.6 ps at SS on the ECO database of runs
+# 21, 372.4 ps in sign-off on the layout of bb1892a).
 set clock_repeater BUFx12f_ASAP7_75t_L
 set clock_repeater_pitch 100000
 set clock_repeaters 0
