@@ -566,9 +566,12 @@ C-5   hold: -124.1 ps at FF (runs 07)                                  closed at
                                                                        hold repair (runs 19: +6.8 ps at FF, +13.3 ps at TT, +15.1 ps at SS, in
                                                                        both modes); earlier, -5.3 ps on 11 endpoints in runs 15 after the ECO
                                                                        stage's reroute
-C-6   electrical: 3,499 slew and 100 capacitance pins over at SS (runs closed by runs 19: sign-off's electrical check passes 13 of 13 items, with
-      07)                                                              no slew or capacitance pin over at any corner in either mode; runs 15 had
-                                                                       95 slew pins over at SS, runs 17 had 44
+C-6   electrical: 3,499 slew and 100 capacitance pins over at SS (runs closed by runs 21 on sign-off's timing checks of the patch database: 13 of
+      07)                                                              13 items, worst slew 311.8 ps at SS; a clean checkout of bb1892a failed
+                                                                       on ``ring_clk_hub/A`` (372.4 ps at SS) and ``wire1755/A`` (320.2 ps),
+                                                                       which the patch stage's clock repeaters and port-driven long-wire rule
+                                                                       answer; runs 19 passed 13 of 13, runs 15 had 95 slew pins over at SS,
+                                                                       runs 17 had 44; the whole sign-off run has not been made on runs 21
 C-7   crossings: each synchronizer's first stage fed two flops         closed by runs 09: the crossings check of sign-off passes
 C-8   sensor keep-out: an M5 wire crossed the halo (runs 07)           closed by runs 09: routing obstructions cover the halo on M1 to M5, and
                                                                        the targets check of the routed design passes ``sensor_routing``

@@ -8,6 +8,8 @@ The picture is the routed design of runs/19 (flow/vc_slice/picture.py on its GDS
 
 The design is **not signed off**. runs/19 laid out the RTL on main (dfb1a59) from synthesis to the GDS, and `make signoff` on it ended SIGNOFF OPEN with 26 checks passing and two open on their pending rows: setup at SS misses by 103.6 ps on 418 of 48,492 endpoints (TNS -7.0 ns), and four unit-stride hit streams reach 3.122 elements a cycle at the worst of 16 sets of random bases against 3.2. Hold, clocks, electrical, ir at the worst bump alignment, drc, lvs, equiv, gatesim, crossings and every function check pass, and so do the project's own checks. The figures below come from runs/19 unless another run is named.
 
+runs/21 laid out the RTL of bb1892a again from an empty build folder, with the patch stage's ring clock repeaters, its long-wire rule for nets that an input pin drives and its 30% slew margin (00f1e0b; main differs in comments). On a clean checkout of bb1892a sign-off's electrical check failed: `ring_clk_hub/A` read 372.4 ps at SS and `wire1755/A` 320.2 ps, against 320 ps. Sign-off's timing checks on the patch database of runs/21 pass electrical (13 of 13 items, worst slew 311.8 ps at SS) and read setup -113.3 ps at SS on 508 endpoints (TNS -10.1 ns) and hold +1.9 ps at FF. The whole `make signoff` was not run on runs/21, so its drc, lvs, ir, function and own checks have no result, and the rows below keep the figures of runs/19.
+
 From the clock stage on, signal wires are estimated at 0.203 fF/um and 36.8 ohm/um, as runs/13's routed extraction gave against the placement estimate (runs/14). Setup at SS in runs/19 reads 0.0 ps at placement with ideal clocks, -129.8 ps at the clock stage, -145.2 ps on the routed extraction, -54.2 ps on the ECO stage's repair estimate, -84.8 ps after its reroute of every net, -51.1 ps on the patch stage's estimate and -103.6 ps after its detailed route (runs/19 record).
 
 The RTL is frozen as of commit 3411c22. A later change needs a reason from a report, a review finding or a failing test. The changes made since, with their reasons, are listed in the specification (RTL freeze).
