@@ -549,11 +549,13 @@ C-1   routing: adjustments lowered to hide overflow, 82,534 detailed   closed by
       routing violations after one iteration (runs 07)                 placement's estimate and global route, no overflow, detailed routing to
                                                                        zero violations in six iterations (runs 11: 41 min 52 s, 27.1 GB on 10
                                                                        threads)
-C-2   clock tree: latency 335 to 639 ps at SS, gates two to four       closed by runs 19: on the clock stage's database the own report meets
+C-2   clock tree: latency 335 to 639 ps at SS, gates two to four       closed by runs 19, open in runs 21: on the clock stage's database the own report meets
       buffers above their registers (runs 07)                          every item (skew 59.1 ps at SS against 60, latency 369.2 ps, slew 58.6 ps
                                                                        at TT, port skew 22.8 ps), and sign-off's clocks check passes on the final
                                                                        database (slew 54.6 ps at TT, port registers within 31.5 ps at SS); runs
-                                                                       11 to runs 17 missed the skew budget (73.6 to 97.0 ps)
+                                                                       11 to runs 17 missed the skew budget (73.6 to 97.0 ps); open again in
+                                                                       runs 21: sign-off's clock slew reads 65.3 ps at TT on one pin,
+                                                                       ``u_bank_6.g_queue[4].entry[9]``, against 60 ps, on its pending row
 C-3   power grid: 12.5% and 14.0% static drop (runs 07)                closed by runs 09: sign-off ir 1.98% on VDD and 1.84% on VSS, sensor pins
                                                                        0.48% and 0.38%
 C-4   data paths: 2,052 endpoints failing after the launch-to-capture  open: the RTL freeze changes are all made; sign-off setup at SS reads

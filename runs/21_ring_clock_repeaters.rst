@@ -51,12 +51,23 @@ slew, worst at SS               311.8 ps at ``_108973_/B2`` (limit 320); 294.1 p
 ``wire1755/A`` at SS            97.8 ps (ECO database: 104.1 ps)
 clock repeaters                 ``patch_clock_1`` at (91.6, 11.9) um, ``patch_clock_0`` at (180.6, 18.6) um; inputs 60.5 and 77.1 ps at SS
 setup, func                     -113.3 ps at SS on 508 of 48,492 endpoints (TNS -10.1 ns); runs 19: -103.6 ps on 418 (TNS -7.0 ns)
-hold                            +15.4 ps at SS, +13.4 ps at TT, +1.9 ps at FF, in both modes; worst at FF ``u_bank_4.issue_q[89]``
+hold                            first path of each report: +15.4 ps at SS, +13.4 ps at TT, +1.9 ps at FF (``u_bank_4.issue_q[89]``), in both modes
 =============================== ===========================================================
 
-The slews and latencies in the last three rows were read in OpenROAD on sign-off's SPEF of the patch database. Setup is worse than in runs 19 by 9.7 ps on the same worst path, and hold at FF has 1.9 ps left against 6.8 ps in runs 19.
+Sign-off's timing checks on the final database (``signoff run --only corners,parasitics,electrical,slack,clocks``, 6 jobs) gave the same electrical, parasitics, slack and corners results, with a sign-off hold figure of +0.1 ps (``hold_slack_ns=0.0001``), and failed clocks:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 2621 s
+           fail slew/func/TT: 65.33 ps (at most 60), u_bank_6.g_queue[4].entry[9]$_DFF_P_/CLK; 1 of 22515 pins over
+           fail slew/shift/TT: 65.33 ps (at most 60), u_bank_6.g_queue[4].entry[9]$_DFF_P_/CLK; 1 of 22515 pins over
+   SIGNOFF FAIL vc_slice (not signed off): 3 passed; failed: clocks; open: slack
+
+The pin's gate, ``u_bank_6.g_queue[4].u_entry_gate.u_icg_clone_3``, read 61.0 ps at TT on the patch stage's extraction, and the stage gave it the last size of its ladder, ICGx8DC, without moving it. After the stage's detailed route of every net the pin reads 65.3 ps. No further repair was made in this session, and the miss stands on a pending row of its own (``vc_slice:clocks:slew/*``). runs 19 passed this item (54.6 ps at TT).
+
+The slews and latencies in the last three rows of the table above were read in OpenROAD on sign-off's SPEF of the patch database. Setup is worse than in runs 19 by 9.7 ps on the same worst path, and hold at FF has 1.9 ps left against 6.8 ps in runs 19.
 
 Not run
 -------
 
-The whole ``make signoff`` was not run on this layout in this session, so drc, lvs, ir, gatesim, equiv, power, routing and the project's own checks have no result on it, and ``runs/signoff.csv`` still holds the figures of runs 19. ``make views``, the integration figures and the layout picture were not made again.
+The whole ``make signoff`` was not run on this layout in this session, so drc, lvs, ir, gatesim, equiv, power, routing and the project's own checks have no result on it, and ``runs/signoff.csv`` still holds the figures of runs 19. ``make views``, the integration figures and the layout picture were not made again. The weaknesses of this run are the clock slew miss above, the stale SDC of the patch stage's hold repair, and a hold margin of 0.1 ps in sign-off's figure.

@@ -286,12 +286,12 @@ Each row is one run of the flow or of sign-off that decided something. ``runs/si
      - n/a
      - n/a
      - 20_miss_bandwidth_streams.rst
-   * - ring clock repeaters, port-driven long wires and a 30% slew margin in the patch stage (00f1e0b), RTL of bb1892a from synthesis on a replaced machine; sign-off's timing checks on the patch database: electrical 13 of 13
+   * - ring clock repeaters, port-driven long wires and a 30% slew margin in the patch stage (00f1e0b), RTL of bb1892a from synthesis on a replaced machine; sign-off's timing checks on the patch and final databases: electrical 13 of 13, clocks 14 of 16 (clock slew 65.3 ps at TT on one pin)
      - 00f1e0b
      - GDS; sign-off timing checks only
      - -129.8 (clock stage); -154.9 (routed, extracted); -179.0 (ECO database); -36.8 (patch estimate); -113.3 (signoff, SS, patch database)
      - -39,801 (clock stage); -51,804 (routed, extracted); -10,140 (signoff, patch database)
-     - +1.9 (signoff, FF)
+     - +0.1 (signoff figure)
      - none
      - 0 (route, ECO, patch)
      - n/a

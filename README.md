@@ -8,7 +8,7 @@ The picture is the routed design of runs/19 (flow/vc_slice/picture.py on its GDS
 
 The design is **not signed off**. runs/19 laid out the RTL on main (dfb1a59) from synthesis to the GDS, and `make signoff` on it ended SIGNOFF OPEN with 26 checks passing and two open on their pending rows: setup at SS misses by 103.6 ps on 418 of 48,492 endpoints (TNS -7.0 ns), and four unit-stride hit streams reach 3.122 elements a cycle at the worst of 16 sets of random bases against 3.2. Hold, clocks, electrical, ir at the worst bump alignment, drc, lvs, equiv, gatesim, crossings and every function check pass, and so do the project's own checks. The figures below come from runs/19 unless another run is named.
 
-runs/21 laid out the RTL of bb1892a again from an empty build folder, with the patch stage's ring clock repeaters, its long-wire rule for nets that an input pin drives and its 30% slew margin (00f1e0b; main differs in comments). On a clean checkout of bb1892a sign-off's electrical check failed: `ring_clk_hub/A` read 372.4 ps at SS and `wire1755/A` 320.2 ps, against 320 ps. Sign-off's timing checks on the patch database of runs/21 pass electrical (13 of 13 items, worst slew 311.8 ps at SS) and read setup -113.3 ps at SS on 508 endpoints (TNS -10.1 ns) and hold +1.9 ps at FF. The whole `make signoff` was not run on runs/21, so its drc, lvs, ir, function and own checks have no result, and the rows below keep the figures of runs/19.
+runs/21 laid out the RTL of bb1892a again from an empty build folder, with the patch stage's ring clock repeaters, its long-wire rule for nets that an input pin drives and its 30% slew margin (00f1e0b; main differs in comments). On a clean checkout of bb1892a sign-off's electrical check failed: `ring_clk_hub/A` read 372.4 ps at SS and `wire1755/A` 320.2 ps, against 320 ps. Sign-off's timing checks on the patch and final databases of runs/21 pass electrical (13 of 13 items, worst slew 311.8 ps at SS), read setup -113.3 ps at SS on 508 endpoints (TNS -10.1 ns) and hold +0.1 ps, and fail clocks on one register clock pin, 65.3 ps of slew at TT against 60 ps, which stands on a pending row. The whole `make signoff` was not run on runs/21, so its drc, lvs, ir, function and own checks have no result, and the rows below keep the figures of runs/19.
 
 From the clock stage on, signal wires are estimated at 0.203 fF/um and 36.8 ohm/um, as runs/13's routed extraction gave against the placement estimate (runs/14). Setup at SS in runs/19 reads 0.0 ps at placement with ideal clocks, -129.8 ps at the clock stage, -145.2 ps on the routed extraction, -54.2 ps on the ECO stage's repair estimate, -84.8 ps after its reroute of every net, -51.1 ps on the patch stage's estimate and -103.6 ps after its detailed route (runs/19 record).
 
@@ -20,7 +20,7 @@ The RTL is frozen as of commit 3411c22. A later change needs a reason from a rep
 | --- | --- | --- | --- |
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 941 ps, no negative slack | not met: sign-off WNS -103.6 ps on 418 of 48,492 endpoints, TNS -7.0 ns; +115.1 ps at TT, +194.4 ps at FF, met in shift | runs/19 |
 | hold at FF, 8 ps uncertainty | no negative slack | sign-off: +6.8 ps at FF, +13.3 ps at TT, +15.1 ps at SS, in both modes; 1,186 hold buffers in the ECO stage | runs/19 |
-| clock tree | 60 ps clock slew at TT, port registers within 47 ps | sign-off: slew 54.6 ps at TT, port registers within 31.5 ps at SS; own report on the clock stage's database: skew 59.1 ps at SS against its 60 ps budget, latency 369.2 ps at SS, slew 58.6 ps at TT, port registers within 22.8 ps at SS | runs/19 |
+| clock tree | 60 ps clock slew at TT, port registers within 47 ps | runs/21 (sign-off's timing checks on the final database): not met, slew 65.3 ps at TT on one of 22,515 register clock pins; runs/19 sign-off: slew 54.6 ps at TT, port registers within 31.5 ps at SS; own report on the clock stage's database: skew 59.1 ps at SS against its 60 ps budget, latency 369.2 ps at SS, slew 58.6 ps at TT, port registers within 22.8 ps at SS | runs/19 |
 | ring clock, asynchronous, 120 ps uncertainty | 4 ns | own report: skew 18.4 ps at SS, port registers within 6.1 ps; sign-off: port registers within 6.3 ps at SS | runs/19 |
 | port budgets | 375 ps network, 470 ps memory, 1.8 ns ring | in the SDC through `at_mean_arrival`; every output meets its budget at SS, the closest `fill_ready` by 45.8 ps; 62 endpoints behind the network stop inputs miss setup at SS by up to 11.8 ps, part of the setup miss; every port meets at TT and FF (`scripts/integration_figures.tcl`) | runs/19 |
 | hit latency | at most 6 cycles | 5 cycles | sign-off bench, runs/19 |
